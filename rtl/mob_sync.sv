@@ -1,0 +1,18 @@
+// Two-flop synchronizer
+
+module mob_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] capture;
+
+  always_ff @(posedge clk) begin
+    capture <= async_in;
+    sync_out <= capture;
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Checks at every landing
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+run_step() {
+  local name=$1
+  shift
+  echo "ci: start $name ($(date +%H:%M:%S))"
+  if "$@"; then
+    echo "ci: pass $name ($(date +%H:%M:%S))"
+    passed=$((passed + 1))
+  else
+    echo "ci: FAIL $name ($(date +%H:%M:%S))"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+mkdir -p build/ci
+
+# Start the bench and mutants beside the flow, on their own cores
+echo "ci: start function checks in the background"
+make --no-print-directory function SIGNOFF_JOBS=6 > build/ci/function.log 2>&1 &
+function_pid=$!
+
+run_step flow-to-global-placement make --no-print-directory place NUM_CORES=8
+run_step early make --no-print-directory early SIGNOFF_JOBS=8
+run_step check-floorplan make --no-print-directory check-floorplan NUM_CORES=8
+run_step check-floorplan-bad make --no-print-directory check-floorplan-bad NUM_CORES=8
+
+echo "ci: waiting for the function checks"
+if wait "$function_pid"; then
+  function_status=0
+else
+  function_status=1
+fi
+cat build/ci/function.log
+run_step function test "$function_status" -eq 0
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
