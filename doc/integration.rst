@@ -1,0 +1,214 @@
+Integration notes
+=================
+
+Each of the eight cores has one ``mob`` beside its L1 data cache. The block
+takes the core's loads and stores on the west edge, writes committed stores to
+the L1 on the east edge, and carries the front end's L2 fill bus from its south
+edge to its north edge. Registers are reached over APB from the south-west
+corner. This note gives what the core, the L1, the fill bus and the chip need
+from you. The port and register behaviour is specified in :doc:`interface`.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 800 MHz and ``pclk`` at 100 MHz, asynchronous to ``clk``. The
+register crossing assumes that one ``pclk`` period holds at least four ``clk``
+periods, which lets an APB reset clear the handshake before the APB side can
+start again. Do not run ``pclk`` faster than a quarter of ``clk``. In scan shift
+both clocks run at 100 MHz.
+
+``rst_n`` and ``presetn`` are active low and synchronous. Drive each from a
+register on its own clock, because the block has no asynchronous reset and
+registers each reset once at its edge. Either can be applied alone, for any
+number of cycles. A core reset discards every store in the buffer, committed
+ones not yet written to the L1 included. An APB reset leaves the core domain
+running.
+
+Retire rules
+------------
+
+The core must keep these rules, which the message model checks.
+
+* Offer the requests of a bundle together, and offer the next bundle only when
+  every request of the current one has been accepted. A load and a store
+  accepted in one cycle are ordered load first.
+* Commit a region only when every request of it has been accepted, and no
+  sooner than five cycles after its last store was accepted. Its faults have
+  then been seen.
+* Never commit a region that has a fault or a replayed load. Roll it back.
+* Never send commit and rollback in one cycle. If it happens, the rollback wins
+  and the commit is lost.
+* On ``fwdN_replay`` roll back and rerun the region. Never retry the load
+  alone, because it would then be younger than the stores accepted since.
+* A fault on the port in the cycle of a rollback belongs to the rolled-back
+  region, and so do responses and faults that arrive after it for requests
+  accepted before it. Ignore them.
+* A load accepted in the four cycles before a commit gets its response in or
+  after the commit cycle. If that response carries ``fwdN_replay``, roll back
+  the region open by then and resume at the replayed load. Send commits at
+  least four cycles apart, so that no response arrives behind two commits.
+
+Both response latencies are fixed at four cycles, so the core can tell the
+region of every response and fault from its cycle.
+
+Cost of a region boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A store's fault reaches the port four cycles after the store, so the store port
+is idle for four cycles before every commit. The next region's stores can be
+accepted in the commit cycle itself. A region of S stores sent one per cycle
+therefore takes S + 4 cycles of the store port, while loads keep both load
+ports busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stores in the region
+     - Stores per cycle
+     - Operations per cycle
+   * - 8
+     - 0.67
+     - 2.67
+   * - 16
+     - 0.80
+     - 2.80
+   * - 32
+     - 0.89
+     - 2.89
+   * - 40
+     - 0.91
+     - 2.91
+
+A region holds at most ``SB_ENTRIES`` stores to distinct doublewords, fewer
+while committed stores of the previous region still wait for the L1. Stores to
+a doubleword already written by the region merge and take no entry.
+
+The L1
+------
+
+The L1 must make a line write that it accepts in cycle w visible to loads that
+it accepts in w+3 or later. The block keeps the line's stores searchable for
+loads accepted up to w+2 only, so a longer L1 write latency makes those loads
+read stale data.
+
+The response to a load accepted in cycle n is on ``fwdN_*`` in n+4. The L1
+takes the bytes in ``fwdN_mask`` from ``fwdN_data`` and every other byte of the
+load from its own data, and its load pipe must deliver within five cycles of
+the address. The L1 must keep accepting line writes, because a full buffer
+holds ``st_ready`` low and a replayed region can only rerun once the committed
+stores have drained. ``l1_wr_valid`` falls
+without a transfer when a core reset begins, so the L1 must drop an offered line
+then.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Interface
+     - In
+     - Out
+     - Time left inside at SS
+   * - Load and store ports, readies
+     - 560 ps
+     - 625 ps
+     - 650 ps in, 585 ps out
+   * - Forwarded data
+     -
+     - 625 ps
+     - 585 ps
+   * - Retire
+     - 680 ps
+     -
+     - 530 ps
+   * - Alias fault
+     -
+     - 560 ps
+     - 650 ps
+   * - Drain to the L1
+     - 500 ps
+     - 500 ps
+     - 710 ps both ways
+   * - Fill bus
+     - 680 ps
+     - 625 ps
+     - 530 ps in, 585 ps out
+   * - ``rst_n``, and scan on ``clk`` in ``func``
+     - 560 ps
+     - 625 ps
+     - 650 ps in, 585 ps out
+   * - APB on ``pclk``
+     - 4 ns
+     - 4 ns
+     - 5,960 ps
+   * - Every port in shift
+     - 4 ns
+     - 4 ns
+     -
+
+Budgets are external delays from the mean clock arrival at the registers, with
+40 ps of setup uncertainty and 5% OCV inside. Every input goes to a register
+and every output comes from one, except the readies, each of which is the AND of
+the reset register and one or two ready registers.
+
+Scan
+----
+
+The block has nine scan chains. Chains 0 to 7 hold the ``clk`` flops, about
+875 each at ``SB_ENTRIES`` = 40, and chain 8 holds the 83 ``pclk`` flops. No
+chain mixes the clocks. ``scan_en`` selects the scan input of every flop and
+opens every clock gate. Shift runs at 100 MHz on both clocks. The chains are
+stitched after global placement in rows from the south, with each synchronizer's
+second stage right behind its first and no chain ending on a crossing capture.
+In the RTL ``scan_out`` is tied low.
+
+APB
+---
+
+The APB3 slave has a 12-bit address and five 32-bit registers: control, status,
+and the alias, overflow and drain-stall counters. Every access has four wait
+states at the specified clocks. ``pslverr`` marks an access served while the
+core domain was in reset, which had no effect. Software must repeat it after the
+reset. In the ECO revision ``mob_eco``, ``CTRL`` bit 0 enables the byte-precise
+alias check and resets to 0. In the base revision the bit reads 0.
+
+Power
+-----
+
+At full rate the 16 way SRAMs take 2.0 mW each and the three data copies
+1.5 mW each, 36.5 mW in all (estimates). The power of the logic will come from
+the sign-off power run with the bench's workload activity, which has not been
+made yet. The static IR drop within the block must stay within 3% of the
+supply on each rail, with the mesh fed at about 40 um bump pitch on M9. That is
+the block's share only, and the chip's own drop adds to it. The IR run has not
+been made yet.
+
+Fill bus
+--------
+
+The fill bus enters in a band on the south edge and leaves in a band on the
+north edge, both in line with the corridor between the two SRAM banks. A beat
+on ``fill_in_*`` in cycle n is on ``fill_out_*`` in n+2. ``fill_in_ctrl[0]`` is
+the valid bit, and data and ECC are loaded only with it, so they hold between
+beats. The bus has no back-pressure, and beats offered during a core reset are
+dropped. Both stages and their timing belong to the block, so the front end sees
+only the port budgets.
+
+Footprint
+---------
+
+Run ``synth-40`` gave a die of 206.30 x 128.79 um. The size follows
+``SB_ENTRIES`` and the synthesized area, so take it from the final run. Signal
+pins are on M4 to M7 and signals route on M1 to M7. M8 and M9 carry only the
+power mesh.
+
+Hand-off views
+--------------
+
+The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, one
+file for each mode. ``make synth`` writes the synthesized netlist and
+``make place`` the placed database under ``build/``. The Makefile has no
+targets yet for GDS, LEF, Liberty, the routed netlist or SPEF, so none of these
+views is built yet.
