@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 8
 
 include mk/flow.mk
 include mk/model.mk
+include mk/checks.mk
 
 .PHONY: help bench mutants function early ci signoff
 
