@@ -19,6 +19,7 @@ help:
 	@echo "make place       synthesis, floorplan and global placement"
 	@echo "make early       sign-off constraint and tap checks on the placed database"
 	@echo "make model       Murphi models of the protocol and the pipeline (outside CI)"
+	@echo "make model-bad   the models' broken copies, which must fail"
 
 # run the bench on the RTL
 bench:

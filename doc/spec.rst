@@ -684,7 +684,7 @@ models stand in ``model/``, and you run them with ``make model``, outside CI
   bundles, replays, faults, commit, rollback, core reset and line writes, with
   their fixed latencies. A message that a state does not expect is an error.
 * ``model/mob_pipe.m`` holds the store-buffer and load-protect pipeline cycle
-  by cycle at 3 entries, one set of 2 ways and 2 lines, with the stalls and
+  by cycle at 3 entries, one set of 5 ways and 2 lines, with the stalls and
   bypasses stated above. It checks the data every load returns, that replays
   come only from committed entries, that lines leave in commit order, that the
   alias result matches a reference, and that the buffer always drains.
@@ -694,25 +694,47 @@ models stand in ``model/``, and you run them with ``make model``, outside CI
 Model results
 ~~~~~~~~~~~~~
 
-Results are recorded in runs/.
+Run ``model-1`` (``make model``, two threads) gave the lines below, and
+``make model-bad`` saw each model's broken copy fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - rumur summary
+   * - ``mob_msg.m``
+     - 90420 states, 4913152 rules fired in 49s, no error found
+   * - ``mob_pipe.m``
+     - 523472 states, 4640820 rules fired in 64s, no error found
+
+The pipeline model found one fault of the RTL. The store-buffer ready assumed
+that a store was accepted in every cycle, so after ``SB_ENTRIES`` - 1 stores
+and one idle cycle ``st_ready`` stayed low with an entry free, and the region
+could neither fill nor commit. The ready now counts the store accepted in the
+cycle only when there is one. The bench subtest that repeats the sequence is
+named in :doc:`design_review`.
 
 The pipeline model leaves out the following.
 
-* Data width. A doubleword has two bytes of one bit each, and only one marked
-  store at a time writes a 1.
-* Address bits. There are two doublewords, a line is one doubleword, and there
-  are no banks, sets or tags in the load-protect view.
-* The second load port and its search and data copy.
-* Coupling of the two halves. The store buffer and the load-protect table are
-  checked as separate views from their own start states.
-* In the load-protect view, byte masks, slots and ``alias_slot``. Loads cover
-  the whole doubleword and stores have a full mask.
-* The alias register and rollback's clearing of faults in stages 2 and 3. The
-  fault is checked at the fold.
-* The drain candidate and read stages, the candidate hold and the combiner
-  stall. An entry moves from its copy into a line in one step.
-* The exact ready rules. ``sb_ready`` and the queue ready are simplified to
-  free-entry counts.
-* Core reset, APB, the fill bus, the ECO byte check and scan.
+* The buffer has 3 entries, so the wrap bits, the distance arithmetic and the
+  youngest-match tree at full size are not checked.
+* A doubleword has two bytes, a line holds one doubleword, and only byte 0 of
+  one marked store at a time carries a 1. Byte spread over a 64-byte line is
+  not covered.
+* Loads are checked in their acceptance cycle, which is exact because a load
+  changes no state. The ``fwdN`` output registers and their timing are left to
+  the bench.
+* The drain is the combiner rule of :doc:`interface` in one step. The RTL's
+  candidate and read stages, the candidate hold and the early close are not
+  modelled, and neither is the drain rate.
+* The load-protect view has one bank and one set of 5 ways (so that the insert
+  queue of 4 can fill), with whole-doubleword records and no slots.
+  ``alias_slot``, ``alias_overflow``, the fault pipeline and the counters are
+  not modelled.
+* Core reset is only in the message model. APB, the fill bus, the ECO byte
+  check and scan are in neither.
+
+The message model assumes that retire sends commits at least five cycles apart,
+so that no load response arrives behind two commits.
 
 .. Model results end

@@ -88,8 +88,7 @@ ruleset next_load : boolean; next_store : boolean; control : control_t;
     (!replay | (offer_load & lpt_ready & (committed + searched > 0 | l1_valid))) &
     (!aliasing | (offer_store & lpt_ready & sb_ready)) &
     (!l1_ready | l1_valid) &
-    (control != COMMIT | (quiet = QUIET_CYCLES & since_commit = COMMIT_SPACING & !must_rollback &
-                          !offer_load & !offer_store)) &
+    (control != COMMIT | (quiet = QUIET_CYCLES & since_commit = COMMIT_SPACING & !must_rollback)) &
     (control != CORE_RESET | (!next_load & !next_store & !replay & !aliasing & !l1_ready))
   ==>
   var
@@ -206,7 +205,6 @@ ruleset next_load : boolean; next_store : boolean; control : control_t;
         fault[1].valid := true;
         fault[1].fate := FATE_OPEN;
       end;
-      gated := gated + 1;
       offer_store := false;
     end;
 
@@ -231,7 +229,7 @@ ruleset next_load : boolean; next_store : boolean; control : control_t;
       committed := committed - 1;
     end;
 
-    -- region end
+    -- region end, after which this cycle's store joins the next region
     if control = COMMIT then
       committed := committed + gated;
       gated := 0;
@@ -240,6 +238,9 @@ ruleset next_load : boolean; next_store : boolean; control : control_t;
       must_rollback := false;
       offer_load := false;
       offer_store := false;
+    end;
+    if store_accept then
+      gated := gated + 1;
     end;
     if control = COMMIT then
       since_commit := 0;
