@@ -1,7 +1,7 @@
 // Memory-order buffer top level
 
 module mob #(
-  parameter int SB_ENTRIES = 40
+  parameter int SB_ENTRIES = 38
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -72,8 +72,7 @@ module mob #(
   logic [1:0]            ld_valid_q;
   logic [1:0][39:0]      ld_addr_q;
   logic [1:0][7:0]       ld_bytes_q;
-  logic [1:0][2:0]       ld_slot_q;
-  logic [1:0]            ld_protect_q;
+  logic [1:0]            ld_accept;
 
   logic                  st_valid_q;
   logic [39:3]           st_addr_q;
@@ -139,8 +138,6 @@ module mob #(
     if (ld0_valid & ld0_ready) begin
       ld_addr_q[0] <= ld0_addr;
       ld_bytes_q[0] <= load_bytes(ld0_addr[2:0], ld0_size);
-      ld_slot_q[0] <= ld0_slot;
-      ld_protect_q[0] <= ld0_protect;
     end
   end
 
@@ -148,10 +145,12 @@ module mob #(
     if (ld1_valid & ld1_ready) begin
       ld_addr_q[1] <= ld1_addr;
       ld_bytes_q[1] <= load_bytes(ld1_addr[2:0], ld1_size);
-      ld_slot_q[1] <= ld1_slot;
-      ld_protect_q[1] <= ld1_protect;
     end
   end
+
+  // The load-protect table registers its loads itself, beside each bank's set state
+  assign ld_accept[0] = ld0_valid & ld0_ready;
+  assign ld_accept[1] = ld1_valid & ld1_ready;
 
   // Register the store request
   always_ff @(posedge clk) begin
@@ -183,6 +182,7 @@ module mob #(
     .ld_valid    (ld_valid_q),
     .ld_addr     (ld_addr_q),
     .ld_bytes    (ld_bytes_q),
+    .st_accept   (st_valid & st_ready),
     .st_valid    (st_valid_q),
     .st_addr     (st_addr_q),
     .st_data     (st_data_q),
@@ -213,11 +213,13 @@ module mob #(
     .clk                (clk),
     .rst                (rst_q),
     .scan_en            (scan_en),
-    .ld_valid           (ld_valid_q),
-    .ld_addr            (ld_addr_q),
-    .ld_bytes           (ld_bytes_q),
-    .ld_slot            (ld_slot_q),
-    .ld_protect         (ld_protect_q),
+    .ld_accept          (ld_accept),
+    .ld_addr            ({ld1_addr, ld0_addr}),
+    .ld_bytes           ({load_bytes(ld1_addr[2:0], ld1_size), load_bytes(ld0_addr[2:0], ld0_size)}),
+    .ld_slot            ({ld1_slot, ld0_slot}),
+    .ld_protect         ({ld1_protect, ld0_protect}),
+    .st_accept          (st_valid & st_ready),
+    .st_addr_in         (st_addr[10:3]),
     .st_valid           (st_valid_q),
     .st_addr            (st_addr_q),
     .st_mask            (st_mask_q),

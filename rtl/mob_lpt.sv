@@ -6,13 +6,15 @@ module mob_lpt (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic             scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [1:0]       ld_valid,
+  input  logic [1:0]       ld_accept,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0][39:0] ld_addr,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0][7:0]  ld_bytes,
   input  logic [1:0][2:0]  ld_slot,
   input  logic [1:0]       ld_protect,
+  input  logic             st_accept,
+  input  logic [10:3]      st_addr_in,
   input  logic             st_valid,
   input  logic [39:3]      st_addr,
   input  logic [7:0]       st_mask,
@@ -30,8 +32,9 @@ module mob_lpt (
   logic [1:0][6:0]       ld_set;
   logic [1:0][28:0]      ld_tag;
   logic                  st_write;
-  logic [1:0][1:0]       bank_ld_active;
+  logic [1:0][1:0]       bank_ld_take;
   logic [1:0]            bank_st_active;
+  logic [1:0]            bank_st_take;
   logic [1:0][1:0]       bank_ld_lost;
   logic [1:0]            bank_room_four;
   logic [1:0]            bank_room_two;
@@ -41,6 +44,7 @@ module mob_lpt (
   logic [1:0]            lost;
 
   // Split addresses and steer requests by bank (address bit 3)
+  // Loads are steered as they are accepted, and each bank registers its own.
   always_comb begin
     clear = commit | rollback;
 
@@ -51,12 +55,14 @@ module mob_lpt (
     ld_set[1] = ld_addr[1][10:4];
     ld_tag[0] = ld_addr[0][39:11];
     ld_tag[1] = ld_addr[1][39:11];
-    bank_ld_active[0][0] = ld_valid[0] & ld_protect[0] & ~ld_addr[0][3];
-    bank_ld_active[0][1] = ld_valid[1] & ld_protect[1] & ~ld_addr[1][3];
-    bank_ld_active[1][0] = ld_valid[0] & ld_protect[0] & ld_addr[0][3];
-    bank_ld_active[1][1] = ld_valid[1] & ld_protect[1] & ld_addr[1][3];
+    bank_ld_take[0][0] = ld_accept[0] & ld_protect[0] & ~ld_addr[0][3];
+    bank_ld_take[0][1] = ld_accept[1] & ld_protect[1] & ~ld_addr[1][3];
+    bank_ld_take[1][0] = ld_accept[0] & ld_protect[0] & ld_addr[0][3];
+    bank_ld_take[1][1] = ld_accept[1] & ld_protect[1] & ld_addr[1][3];
     bank_st_active[0] = st_write & ~st_addr[3];
     bank_st_active[1] = st_write & st_addr[3];
+    bank_st_take[0] = st_accept & ~st_addr_in[3];
+    bank_st_take[1] = st_accept & st_addr_in[3];
   end
 
   // Instantiate the banks
@@ -67,11 +73,13 @@ module mob_lpt (
       .clear          (clear),
       .rollback       (rollback),
       .byte_check_en  (byte_check_en),
-      .ld_active      (bank_ld_active[index]),
-      .ld_set         (ld_set),
-      .ld_tag         (ld_tag),
-      .ld_bytes       (ld_bytes),
-      .ld_slot        (ld_slot),
+      .ld_take        (bank_ld_take[index]),
+      .ld_set_in      (ld_set),
+      .ld_tag_in      (ld_tag),
+      .ld_bytes_in    (ld_bytes),
+      .ld_slot_in     (ld_slot),
+      .st_take        (bank_st_take[index]),
+      .st_set_in      (st_addr_in[10:4]),
       .st_active      (bank_st_active[index]),
       .st_set         (st_addr[10:4]),
       .st_tag         (st_addr[39:11]),

@@ -6,11 +6,13 @@ module mob_lpt_bank (
   input  logic             clear,
   input  logic             rollback,
   input  logic             byte_check_en,
-  input  logic [1:0]       ld_active,
-  input  logic [1:0][6:0]  ld_set,
-  input  logic [1:0][28:0] ld_tag,
-  input  logic [1:0][7:0]  ld_bytes,
-  input  logic [1:0][2:0]  ld_slot,
+  input  logic [1:0]       ld_take,
+  input  logic [1:0][6:0]  ld_set_in,
+  input  logic [1:0][28:0] ld_tag_in,
+  input  logic [1:0][7:0]  ld_bytes_in,
+  input  logic [1:0][2:0]  ld_slot_in,
+  input  logic             st_take,
+  input  logic [6:0]       st_set_in,
   input  logic             st_active,
   input  logic [6:0]       st_set,
   input  logic [28:0]      st_tag,
@@ -30,9 +32,17 @@ module mob_lpt_bank (
   // Ways and queue entries in fault priority order, padded to a power of two
   localparam int LEAVES = 16;
 
+  // Protected loads of this bank
+  logic [1:0]       ld_active;
+  logic [1:0][6:0]  ld_set;
+  logic [1:0][28:0] ld_tag;
+  logic [1:0][7:0]  ld_bytes;
+  logic [1:0][2:0]  ld_slot;
+
   // Set state
   logic [SETS-1:0][3:0] fill_count;
   logic [SETS-1:0]      overflow;
+  logic                 cleared;
 
   // Insert queue, a ring with the oldest record at the head
   logic [QUEUE_DEPTH-1:0]       queue_valid;
@@ -58,7 +68,11 @@ module mob_lpt_bank (
   logic [QUEUE_DEPTH-1:0]       queue_remove;
 
   // Way assignment
+  logic [2:0][7:0]      set_high;
+  logic [2:0][7:0]      read_high;
+  logic [2:0][15:0]     set_low;
   logic [2:0][SETS-1:0] set_select;
+  logic [2:0][SETS-1:0] read_select;
   logic [1:0][3:0]      count_read;
   logic [1:0]           overflow_read;
   logic                 same_set;
@@ -66,7 +80,6 @@ module mob_lpt_bank (
   logic [1:0]           full;
   logic [1:0]           place;
   logic [1:0][2:0]      ld_way;
-  logic                 empty;
   logic [1:0][3:0]      count_next;
   logic [1:0]           overflow_next;
   logic [1:0][SETS-1:0] set_write;
@@ -111,26 +124,89 @@ module mob_lpt_bank (
   logic [2*LEAVES-2:0][2:0] node_slot;
   logic                     overflow_fault;
 
-  // Decode the set indexes of both load ports and the store
-  always_comb begin
-    set_select[0] = SETS'(1) << ld_set[0];
-    set_select[1] = SETS'(1) << ld_set[1];
-    set_select[2] = SETS'(1) << st_set;
+  // Register the loads that this bank protects
+  // Each bank keeps its own copy of the load request registers, so that they can sit beside its set state.
+  // From the west-edge registers the set-state read of the next cycle missed the cycle by 150 ps.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ld_active <= '0;
+    end
+    else begin
+      ld_active <= ld_take;
+    end
   end
 
-  // Read the set state as AND-OR trees on the decoded indexes
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (ld_take[port]) begin
+        ld_set[port] <= ld_set_in[port];
+        ld_tag[port] <= ld_tag_in[port];
+        ld_bytes[port] <= ld_bytes_in[port];
+        ld_slot[port] <= ld_slot_in[port];
+      end
+    end
+  end
+
+  // Register commit, rollback and reset for the set state
+  // The 640 set-state flops are emptied in the cycle after the pulse, through this flop beside them. In that cycle
+  // every read sees the state empty and every set that is not written is emptied, so the state acts as if it had
+  // been cleared in the pulse's own cycle. The pulse cannot reach them directly in the 530 ps left after its budget.
+  always_ff @(posedge clk) begin
+    cleared <= rst | clear;
+  end
+
+  // Predecode the set indexes of both load ports and the store as they are accepted
+  // A set is then selected by one AND of a high and a low line beside the set state. Decoded from the binary
+  // index, the select lines took 460 ps of the cycle.
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (ld_take[port]) begin
+        set_high[port] <= 8'(1) << ld_set_in[port][6:4];
+        set_low[port] <= 16'(1) << ld_set_in[port][3:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (st_take) begin
+      set_high[2] <= 8'(1) << st_set_in[6:4];
+      set_low[2] <= 16'(1) << st_set_in[3:0];
+    end
+  end
+
+  // Keep a copy of the high lines that is empty in the cycle after a clear
+  // The reads then see the state empty without a clear term on their 384 select lines, whose fan-out from the
+  // clear flop took 500 ps of the cycle.
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      read_high[port] <= (ld_take[port] ? 8'(1) << ld_set_in[port][6:4] : set_high[port]) & {8{~(rst | clear)}};
+    end
+    read_high[2] <= (st_take ? 8'(1) << st_set_in[6:4] : set_high[2]) & {8{~(rst | clear)}};
+  end
+
+  // Select the sets of both load ports and the store
+  always_comb begin
+    for (int reader = 0; reader < 3; reader++) begin
+      for (int index = 0; index < SETS; index++) begin
+        set_select[reader][index] = set_high[reader][index / 16] & set_low[reader][index % 16];
+        read_select[reader][index] = read_high[reader][index / 16] & set_low[reader][index % 16];
+      end
+    end
+  end
+
+  // Read the set state as AND-OR trees on the decoded indexes, empty in the cycle after a clear
   always_comb begin
     count_read = '0;
     overflow_read = '0;
     snoop_count_read = '0;
     snoop_overflow_state = 1'b0;
     for (int index = 0; index < SETS; index++) begin
-      count_read[0] = count_read[0] | ({4{set_select[0][index]}} & fill_count[index]);
-      count_read[1] = count_read[1] | ({4{set_select[1][index]}} & fill_count[index]);
-      overflow_read[0] = overflow_read[0] | (set_select[0][index] & overflow[index]);
-      overflow_read[1] = overflow_read[1] | (set_select[1][index] & overflow[index]);
-      snoop_count_read = snoop_count_read | ({4{set_select[2][index]}} & fill_count[index]);
-      snoop_overflow_state = snoop_overflow_state | (set_select[2][index] & overflow[index]);
+      count_read[0] = count_read[0] | ({4{read_select[0][index]}} & fill_count[index]);
+      count_read[1] = count_read[1] | ({4{read_select[1][index]}} & fill_count[index]);
+      overflow_read[0] = overflow_read[0] | (read_select[0][index] & overflow[index]);
+      overflow_read[1] = overflow_read[1] | (read_select[1][index] & overflow[index]);
+      snoop_count_read = snoop_count_read | ({4{read_select[2][index]}} & fill_count[index]);
+      snoop_overflow_state = snoop_overflow_state | (read_select[2][index] & overflow[index]);
     end
   end
 
@@ -148,21 +224,18 @@ module mob_lpt_bank (
     ld_lost[1] = ld_active[1] & full[1];
   end
 
-  // Form the next set state, zero while cleared
+  // Form the next set state, and empty every other set after a clear
   always_comb begin
-    empty = rst | clear;
-    count_next[0] = empty ? 4'd0 : count_read[0] + {3'b000, place[0]} + {3'b000, same_set & place[1]};
-    overflow_next[0] = ~empty & (overflow_read[0] | ld_lost[0] | (same_set & ld_lost[1]));
-    count_next[1] = empty ? 4'd0 : count_read[1] + {3'b000, place[1]};
-    overflow_next[1] = ~empty & (overflow_read[1] | ld_lost[1]);
+    count_next[0] = count_read[0] + {3'b000, place[0]} + {3'b000, same_set & place[1]};
+    overflow_next[0] = overflow_read[0] | ld_lost[0] | (same_set & ld_lost[1]);
+    count_next[1] = count_read[1] + {3'b000, place[1]};
+    overflow_next[1] = overflow_read[1] | ld_lost[1];
     set_write[0] = set_select[0] & {SETS{ld_active[0]}};
     set_write[1] = set_select[1] & {SETS{ld_active[1] & ~same_set}};
-    set_update = set_write[0] | set_write[1] | {SETS{empty}};
+    set_update = set_write[0] | set_write[1] | {SETS{cleared}};
   end
 
   // Update the set state
-  // Commit and rollback reach each set through its enable and through the two
-  // shared values, so the late pulse passes one gate before the fan-out.
   always_ff @(posedge clk) begin
     for (int index = 0; index < SETS; index++) begin
       if (set_update[index]) begin

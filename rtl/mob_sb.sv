@@ -1,7 +1,7 @@
 // Store buffer
 
 module mob_sb #(
-  parameter int SB_ENTRIES = 40,
+  parameter int SB_ENTRIES = 38,
   parameter int L1_VISIBLE_CYCLES = 3
 ) (
   input  logic                 clk,
@@ -14,6 +14,7 @@ module mob_sb #(
   input  logic [1:0][39:0]     ld_addr,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0][7:0]      ld_bytes,
+  input  logic                 st_accept,
   input  logic                 st_valid,
   input  logic [39:3]          st_addr,
   input  logic [63:0]          st_data,
@@ -195,16 +196,19 @@ module mob_sb #(
     end
   end
 
-  // Keep room for the store in stage 1 and one more accepted now. A merge or rollback is
-  // not counted, so the bound only errs high.
+  // Keep room for the store in stage 1, the store accepted now and one more. A merge or
+  // rollback is not counted, so the bound only errs high.
   assign head_next = release_now ? next_pointer(release_last) : head_pointer;
   assign occupancy_bound = {1'b0, distance(tail_pointer, head_next)} + {6'd0, store_go};
 
+  // Select on the late acceptance only after both compares, so that a region can fill every entry
   always_ff @(posedge clk) begin
     if (rst) begin
       sb_ready <= 1'b1;
-    end else begin
+    end else if (st_accept) begin
       sb_ready <= occupancy_bound <= 7'(SB_ENTRIES - 2);
+    end else begin
+      sb_ready <= occupancy_bound <= 7'(SB_ENTRIES - 1);
     end
   end
 

@@ -1,7 +1,7 @@
 // Store-buffer load search
 
 module mob_sb_search #(
-  parameter int SB_ENTRIES = 40
+  parameter int SB_ENTRIES = 38
 ) (
   input  logic                        clk,
   input  logic                        rst,

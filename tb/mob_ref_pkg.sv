@@ -59,6 +59,7 @@ package mob_ref_pkg;
     logic [7:0]  mask;
     logic [63:0] data;
     logic        replay;
+    logic [63:0] l1_view;
   } fwd_result_t;
 
   typedef struct packed {
@@ -339,6 +340,7 @@ package mob_ref_pkg;
       result.mask = mask;
       result.data = data;
       result.replay = replay;
+      result.l1_view = expected.l1_view;
       fwd_results[expected.id] = result;
       if (replay) begin
         replays++;
@@ -649,6 +651,26 @@ package mob_ref_pkg;
       return result;
     endfunction
 
+    // A line write must not make a store visible while an older committed store to another line is still
+    // unwritten, whatever its region
+    function void check_line_order(logic [33:0] addr, logic [511:0] data, logic [63:0] mask);
+      int newest;
+      newest = -1;
+      for (int i = drained_count; i < committed_count; i++) begin
+        int d;
+        if (entries[i].dword[36:3] != addr) continue;
+        d = entries[i].dword[2:0];
+        for (int b = 0; b < 8; b++)
+          if (entries[i].mask[b] && mask[8*d + b] && data[64*d + 8*b +: 8] == entries[i].data[8*b +: 8]) newest = i;
+      end
+      for (int i = drained_count; i < newest; i++)
+        if (entries[i].dword[36:3] != addr) begin
+          error($sformatf("line write to %h makes a store visible before an older committed store to line %h (order)",
+                          addr, entries[i].dword[36:3]));
+          break;
+        end
+    endfunction
+
     // Accepted line write: it holds the oldest committed entries not yet written
     function void line(logic [33:0] addr, logic [511:0] data, logic [63:0] mask);
       logic [63:0]  merged_mask;
@@ -670,6 +692,7 @@ package mob_ref_pkg;
         end
       l1_pending.push_back(write);
       if (mask == 0) error($sformatf("line write to %h with an empty mask", addr));
+      check_line_order(addr, data, mask);
       merged_mask = '0;
       merged_data = '0;
       last = -1;

@@ -292,6 +292,8 @@ package mob_stim_pkg;
     int          rollback_percent;
     int          l1_stall_percent;
     int          line_percent;
+    int          replay_percent;
+    logic [36:0] committed_dwords[$];
     logic [33:0] last_line;
     logic [28:0] tags[8];
     logic [4:0]  groups[4];
@@ -337,6 +339,7 @@ package mob_stim_pkg;
       rollback_percent = 12;
       l1_stall_percent = 15;
       line_percent = 30;
+      replay_percent = 25;
       last_line = '0;
       for (int i = 0; i < 8; i++) tags[i] = 29'($urandom);
       for (int i = 0; i < 4; i++) groups[i] = 5'($urandom);
@@ -391,6 +394,16 @@ package mob_stim_pkg;
         end
         if (!b.ld0.valid && !b.ld1.valid && !b.st.valid) b.ld0 = make_load(pick_addr(), 3, chance(protect_percent), 3'($urandom));
         region.push_back(b);
+      end
+
+      // Open some regions with one byte stored to a doubleword that an earlier region committed and an 8-byte
+      // load of it, so that the load replays until the committed store has drained
+      if (committed_dwords.size() > 0 && chance(replay_percent)) begin
+        logic [36:0] dword;
+        dword = committed_dwords[$urandom % committed_dwords.size()];
+        region[0].st = make_store({dword, 3'b0}, 8'h01 << ($urandom % 8), random64());
+        if (region.size() < 2) region.push_back('0);
+        region[1].ld0 = make_load({dword, 3'b0}, 3, 0, 0);
       end
       region_start = cycle;
       region_reruns = 0;
@@ -487,6 +500,8 @@ package mob_stim_pkg;
           b.commit = 1;
           region_commits++;
           replay_counts.delete();
+          foreach (region[i]) if (region[i].st.valid) committed_dwords.push_back(region[i].st.addr[39:3]);
+          while (committed_dwords.size() > 16) void'(committed_dwords.pop_front());
           idle = 1;
           if (!stop && chance(50)) begin
             bundle_t first;
@@ -717,6 +732,8 @@ module mob_tb;
   int             entries_history[$];
   int             last_protected_load;
   int             r6_outcomes[6];
+  int             pair_held_cycles;
+  int             buffer_capacity;
 
   real            apb_start_time;
   real            apb_done_time;
@@ -786,6 +803,12 @@ module mob_tb;
     model.check_fwd(1, fwd1_valid, fwd1_data, fwd1_mask, fwd1_replay);
     model.check_alias(alias_fault, alias_slot, alias_overflow);
     model.check_ports(ld0_ready, ld1_ready, st_ready, l1_wr_valid, l1_wr_ready, l1_wr_addr, l1_wr_data, l1_wr_mask);
+
+    // check D2 in every cycle: the store port never runs ahead of a held load port
+    if (model.armed && (!ld0_ready || !ld1_ready) && st_ready)
+      fail($sformatf("st_ready high while ld0_ready %0d ld1_ready %0d (D2)", ld0_ready, ld1_ready));
+    if (model.armed && !model.rst_q && ld0_valid && st_valid && !ld0_ready && ld0_addr[39:3] == st_addr[39:3])
+      pair_held_cycles++;
 
     ld0_accept = ld0_valid && ld0_ready;
     ld1_accept = ld1_valid && ld1_ready;
@@ -1022,6 +1045,46 @@ fewest_entries_held = recent_entries;
       fail($sformatf("%s: alias_slot %0d alias_overflow %0d, expected slot %0d overflow %0d", what, result.slot,
                      result.overflow, slot, overflow));
   endfunction
+
+  function automatic void expect_value(string what, load_op_t op, logic [7:0] mask, logic [63:0] data, bit replay);
+    fwd_result_t result;
+    if (!model.fwd_results.exists(op.id)) begin
+      fail($sformatf("%s: no response for load id %0d", what, op.id));
+      return;
+    end
+    result = model.fwd_results[op.id];
+    if (result.mask !== mask || result.replay !== replay || result.data !== (data & byte_bits(mask)))
+      fail($sformatf("%s: mask %h data %h replay %0d, expected mask %h data %h replay %0d", what, result.mask,
+                     result.data, result.replay, mask, data & byte_bits(mask), replay));
+  endfunction
+
+  // Check what the core reads: the forwarded bytes over the L1 as the load saw it
+  function automatic void expect_loaded(string what, load_op_t op, logic [63:0] value);
+    fwd_result_t result;
+    logic [63:0] bits;
+    logic [63:0] loaded;
+    if (!model.fwd_results.exists(op.id)) begin
+      fail($sformatf("%s: no response for load id %0d", what, op.id));
+      return;
+    end
+    result = model.fwd_results[op.id];
+    bits = byte_bits(load_bytes(op.addr[2:0], op.size));
+    loaded = merge_bytes(result.l1_view, result.data, result.mask);
+    if (result.replay) fail($sformatf("%s: load replayed", what));
+    else if ((loaded & bits) !== (value & bits))
+      fail($sformatf("%s: L1 %h with forwarded bytes %h (mask %h) gives %h, expected %h", what, result.l1_view,
+                     result.data, result.mask, loaded & bits, value & bits));
+  endfunction
+
+  task automatic wait_line_offered();
+    int waited;
+    waited = 0;
+    while (!l1_wr_valid && waited < 100) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (!l1_wr_valid) fail("no line write offered");
+  endtask
 
   function automatic logic [28:0] new_tag();
     return 29'($urandom);
@@ -1706,6 +1769,7 @@ fewest_entries_held = recent_entries;
     end
     $display("store port held with %0d entries in the buffer", model.used_entries());
     if (held < 10) fail("st_ready never fell with the L1 stopped");
+    else buffer_capacity = model.used_entries();
     l1_mode = L1_ALWAYS;
     settle();
   endtask
@@ -1838,6 +1902,417 @@ fewest_entries_held = recent_entries;
     settle(1);
   endtask
 
+  // S1: an older load never returns a younger store's bytes, replayed or not
+  task automatic sub_s1();
+    logic [39:0] x;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] committed;
+    load_op_t    load;
+    load_op_t    same;
+    load_op_t    younger;
+    store_op_t   gated;
+    store_op_t   merging;
+    int          attempts;
+    bit          replayed;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      begin_subtest(kind == 0 ? "S1 load in n-1 and merging store in n, full masks"
+                              : "S1 load in n-1 and merging store in n, partial masks");
+      settle();
+      x = address(new_tag(), 61, kind);
+      old_value = 64'h1111_1111_1111_1111;
+      new_value = 64'h2222_2222_2222_2222;
+      gated = make_store(x, kind == 0 ? 8'hff : 8'h0f, old_value);
+      merging = make_store(x, kind == 0 ? 8'hff : 8'h3c, new_value);
+      load = make_load(x, 3, 0, 0);
+      same = make_load(x, 3, 0, 0);
+      younger = make_load(x, 3, 0, 0);
+      script.push_back(bundle('0, '0, gated));
+      idle(2);
+      script.push_back(bundle(load));
+      script.push_back(bundle('0, same, merging));
+      script.push_back(bundle(younger));
+      play();
+      expect_value("load one cycle before the merge", load, gated.mask, old_value, 0);
+      expect_value("load in the cycle of the merge", same, gated.mask, old_value, 0);
+      expect_value("load one cycle after the merge", younger, gated.mask | merging.mask,
+                   merge_bytes(old_value, new_value, merging.mask), 0);
+    end
+
+    // The committed line is accepted by the L1 from four cycles before to two cycles after the load, so the
+    // load is answered from the L1 or replayed. A replayed region is rolled back and run again.
+    for (int lag = -4; lag <= 2; lag++) begin
+      begin_subtest($sformatf("S1 replayed load, committed line accepted %0d cycles from the load, region rerun", lag));
+      settle();
+      x = address(new_tag(), 62, 0);
+      committed = 64'h3333_3333_3333_3333;
+      l1_mode = L1_NEVER;
+      script.push_back(bundle('0, '0, make_store(x, 8'hff, committed)));
+      idle(5);
+      script.push_back(retire_bundle(1, 0));
+      play(0);
+      wait_line_offered();
+      attempts = 0;
+      replayed = 1;
+      while (replayed && attempts < 4) begin
+        bundle_t region[$];
+        attempts++;
+        gated = make_store(x, 8'h01, 64'h11);
+        load = make_load(x, 3, 0, 0);
+        merging = make_store(x, 8'h01, 64'h22);
+        region.push_back(bundle('0, '0, gated));
+        repeat (3) region.push_back('0);
+        region.push_back(bundle(load));
+        region.push_back(bundle('0, '0, merging));
+        repeat (2) region.push_back('0);
+        if (attempts == 1) region[4 + lag].l1 = 2;
+        foreach (region[i]) script.push_back(region[i]);
+        play();
+        replayed = model.fwd_results.exists(load.id) && model.fwd_results[load.id].replay;
+        expect_value($sformatf("run %0d of the region", attempts), load, 8'h01, 64'h11, attempts == 1 && lag > -3);
+        if (replayed) begin
+          script.push_back(retire_bundle(0, 1));
+          idle(2);
+          play(0);
+        end
+      end
+      if (replayed) fail("load still replayed after 4 runs of its region (R1 bound)");
+      else expect_loaded("load over the committed store and the gated byte", load, {committed[63:8], 8'h11});
+      settle();
+    end
+  endtask
+
+  // S2: a load held with its store in one bundle is still the older one
+  task automatic sub_s2();
+    logic [39:0] x[8];
+    load_op_t    loads[8];
+    logic [63:0] old_values[8];
+    int          held;
+
+    begin_subtest("S2 load and store to one doubleword held together by a full insert queue");
+    settle();
+    held = pair_held_cycles;
+    for (int i = 0; i < 8; i++) begin
+      x[i] = address(new_tag(), 64 + i, 0);
+      old_values[i] = {8{8'(8'h10 + i)}};
+      script.push_back(bundle('0, '0, make_store(x[i], 8'hff, old_values[i])));
+    end
+
+    // Stores read bank 0 in every cycle, so the protected loads of port 1 wait in the queue and the load ports fall
+    for (int i = 0; i < 8; i++) begin
+      loads[i] = make_load(x[i], 3, 0, 0);
+      script.push_back(bundle(loads[i], make_load(address(new_tag(), 2 * i, 0), 3, 1, 3'(i)),
+                              make_store(x[i], 8'hff, {8{8'(8'h20 + i)}})));
+    end
+    play();
+    for (int i = 0; i < 8; i++)
+      expect_value($sformatf("load %0d older than the store of its bundle", i), loads[i], 8'hff, old_values[i], 0);
+    $display("bundles of a load and a store to one doubleword held by ld0_ready for %0d cycles", pair_held_cycles - held);
+    if (pair_held_cycles == held) fail("no bundle was offered while ld0_ready was low");
+    settle(1);
+  endtask
+
+  // S3: loads around the edge where the L1 accepts a line write read the new bytes
+  task automatic sub_s3();
+    logic [39:0] x;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [7:0]  mask;
+    load_op_t    probes[7];
+
+    for (int kind = 0; kind < 2; kind++) begin
+      begin_subtest(kind == 0 ? "S3 load accepted with the line write, full doubleword"
+                              : "S3 load accepted with the line write, partial doubleword");
+      settle();
+      x = address(new_tag(), 67, 1);
+      old_value = 64'h1111_1111_1111_1111;
+      new_value = 64'h2222_2222_2222_2222;
+      mask = kind == 0 ? 8'hff : 8'h3c;
+      script.push_back(bundle('0, '0, make_store(x, 8'hff, old_value)));
+      play(0);
+      settle();
+      l1_mode = L1_NEVER;
+      script.push_back(bundle('0, '0, make_store(x, mask, new_value)));
+      idle(5);
+      script.push_back(retire_bundle(1, 0));
+      play(0);
+      wait_line_offered();
+
+      // the L1 accepts the line in the cycle of probe 1
+      for (int i = 0; i < 7; i++) begin
+        bundle_t b;
+        probes[i] = make_load(x, 3, 0, 0);
+        b = i % 2 ? bundle('0, probes[i]) : bundle(probes[i]);
+        if (i == 1) b.l1 = 2;
+        script.push_back(b);
+      end
+      play();
+      for (int i = 0; i < 7; i++) begin
+        expect_value($sformatf("load %0d cycles from the L1 accept", i - 1), probes[i], i < 4 ? mask : 8'h00,
+                     new_value, 0);
+        expect_loaded($sformatf("load %0d cycles from the L1 accept", i - 1), probes[i],
+                      merge_bytes(old_value, new_value, mask));
+      end
+      settle();
+    end
+  endtask
+
+  // S4: line writes keep the order of regions, whatever the L1 back-pressure
+  task automatic sub_s4();
+    logic [39:0] a;
+    logic [39:0] b;
+    int first;
+    bundle_t step;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      begin_subtest($sformatf("S4 A+0, B and a flag at A+8 in three regions, L1 pattern %0d", variant));
+      settle();
+      a = address(new_tag(), 74, 0);
+      b = address(new_tag(), 82, 1);
+      l1_mode = variant == 2 ? L1_PERCENT : L1_NEVER;
+      l1_percent = 30;
+      first = model.lines_seen.size();
+      script.push_back(bundle('0, '0, make_store(a, 8'hff, random64())));
+      if (variant == 1) begin
+        // each region's store in the commit cycle of the region before
+        idle(4);
+        step = bundle('0, '0, make_store(b, 8'hff, random64()));
+        step.commit = 1;
+        script.push_back(step);
+        idle(4);
+        step = bundle('0, '0, make_store(a + 8, 8'hff, random64()));
+        step.commit = 1;
+        script.push_back(step);
+        idle(4);
+        script.push_back(retire_bundle(1, 0));
+      end else begin
+        idle(5);
+        script.push_back(retire_bundle(1, 0));
+        script.push_back(bundle('0, '0, make_store(b, 8'hff, random64())));
+        idle(5);
+        script.push_back(retire_bundle(1, 0));
+        script.push_back(bundle('0, '0, make_store(a + 8, 8'hff, random64())));
+        idle(5);
+        step = retire_bundle(1, 0);
+        if (variant == 3) step.l1 = 2;
+        script.push_back(step);
+      end
+      idle(20);
+      play();
+      settle();
+      check_lines(first, a[39:6], b[39:6], 64'hff << (8 * a[5:3]), 64'hff << (8 * a[5:3] + 8), 64'hff << (8 * b[5:3]));
+    end
+
+    for (int variant = 0; variant < 2; variant++) begin
+      begin_subtest(variant == 0 ? "S4 full line of a later region waits for an older partial line"
+                                 : "S4 full line later in one region waits for an older partial line");
+      settle();
+      a = address(new_tag(), 75, 0);
+      b = address(new_tag(), 84, 0);
+      l1_mode = L1_NEVER;
+      first = model.lines_seen.size();
+      script.push_back(bundle('0, '0, make_store(a, 8'h0f, random64())));
+      if (variant == 0) begin
+        idle(5);
+        script.push_back(retire_bundle(1, 0));
+      end
+      for (int i = 0; i < 8; i++) script.push_back(bundle('0, '0, make_store(b + 8 * i, 8'hff, random64())));
+      idle(5);
+      script.push_back(retire_bundle(1, 0));
+      script.push_back(bundle('0, '0, make_store(a + 8, 8'hff, random64())));
+      idle(5);
+      script.push_back(retire_bundle(1, 0));
+      idle(20);
+      play();
+      settle();
+      check_lines(first, a[39:6], b[39:6], 64'h0f << (8 * a[5:3]), 64'hff << (8 * a[5:3] + 8), '1);
+    end
+  endtask
+
+  // Three line writes from first on: line a with mask first_mask, line b with b_mask, line a with last_mask
+  function automatic void check_lines(int first, logic [33:0] a, logic [33:0] b, logic [63:0] first_mask,
+                                      logic [63:0] last_mask, logic [63:0] b_mask);
+    if (model.lines_seen.size() - first != 3) begin
+      fail($sformatf("%0d line writes, expected 3", model.lines_seen.size() - first));
+      return;
+    end
+    for (int i = 0; i < 3; i++)
+      $display("line write %0d: line %h mask %h", i, model.lines_seen[first + i].line, model.lines_seen[first + i].mask);
+    if (model.lines_seen[first].line != a || model.lines_seen[first].mask != first_mask ||
+        model.lines_seen[first + 1].line != b || model.lines_seen[first + 1].mask != b_mask ||
+        model.lines_seen[first + 2].line != a || model.lines_seen[first + 2].mask != last_mask)
+      fail("line writes left out of region order");
+  endfunction
+
+  // A record held in the insert queue by a store must reach its own way, and the queue must drain
+  task automatic sub_queued_ways();
+    logic [39:0] x;
+    logic [39:0] others[$];
+    store_op_t   st;
+    int          stalls;
+
+    for (int bank = 0; bank < 2; bank++)
+      for (int way = 0; way < 8; way++) begin
+        begin_subtest($sformatf("R2 queued record reaches way %0d of bank %0d", way, bank));
+        settle(1);
+        others.delete();
+        for (int i = 0; i < way; i++) begin
+          others.push_back(address(new_tag(), 104 + way, bank));
+          script.push_back(bundle(make_load(others[i], 3, 1, 3'(i))));
+        end
+        x = address(new_tag(), 104 + way, bank);
+        script.push_back(bundle(make_load(x, 3, 1, 3'(way)), '0,
+                                make_store(address(new_tag(), 120, bank), 8'hff, random64())));
+        idle(20);
+        play(0);
+
+        // the queue has drained, so the load ports stay open
+        stalls = load_stall_cycles;
+        for (int i = 0; i < 8; i++)
+          script.push_back(bundle(make_load(address(new_tag(), i, bank), 3, 0, 0),
+                                  make_load(address(new_tag(), i, 1 - bank), 3, 0, 0)));
+        play(0);
+        if (load_stall_cycles != stalls) fail("load ports held after the insert queues drained");
+
+        st = make_store(x, 8'hff, random64());
+        script.push_back(bundle('0, '0, st));
+        foreach (others[i]) script.push_back(bundle('0, '0, make_store(others[i], 8'h01, random64())));
+        play();
+        expect_fault("store to the record that waited in the queue", st, 1, way, 0);
+      end
+    settle(1);
+  endtask
+
+  // A record of another set waiting in any queue position must not hide the same way of the store's set
+  task automatic sub_queue_positions();
+    logic [39:0] x;
+    logic [39:0] unrelated;
+    store_op_t   stores[4];
+
+    for (int bank = 0; bank < 2; bank++)
+      for (int way = 0; way < 8; way++) begin
+        begin_subtest($sformatf("queued records of other sets in every queue position, way %0d of bank %0d", way, bank));
+        settle(1);
+        for (int i = 0; i < way; i++) script.push_back(bundle(make_load(address(new_tag(), 50, bank), 3, 1, 3'd7)));
+        x = address(new_tag(), 50, bank);
+        script.push_back(bundle(make_load(x, 3, 1, 3'(way))));
+        for (int position = 0; position < 4; position++)
+          for (int i = 0; i < way; i++) script.push_back(bundle(make_load(address(new_tag(), 51 + position, bank), 3, 1, 3'd7)));
+        idle(2);
+
+        // each record of another set takes the next queue position behind a store, and the hitting store follows
+        for (int position = 0; position < 4; position++) begin
+          unrelated = address(new_tag(), 60 + position, bank);
+          stores[position] = make_store(x, 8'h01 << position, random64());
+          script.push_back(bundle(make_load(address(new_tag(), 51 + position, bank), 3, 1, 3'd6), '0,
+                                  make_store(unrelated, 8'hff, random64())));
+          script.push_back(bundle('0, '0, stores[position]));
+          idle(3);
+        end
+        play();
+        foreach (stores[i])
+          expect_fault($sformatf("store to way %0d with another set's record in queue position %0d", way, i), stores[i], 1,
+                       way, 0);
+      end
+    settle(1);
+  endtask
+
+  // Lines whose entries straddle the end of the buffer leave the search like any other
+  task automatic sub_release_wrap();
+    logic [39:0] base;
+    logic [39:0] previous[$];
+
+    begin_subtest("line entries released across the end of the buffer");
+    settle();
+    for (int block = 0; block < 45; block++) begin
+      int count;
+      count = 3 + block % 2;
+      base = address(new_tag(), 4 * (block % 32), 0);
+      for (int i = 0; i < count; i++) begin
+        bundle_t step;
+        step = bundle('0, '0, make_store(base + 8 * i, 8'hff, random64()));
+        if (i < previous.size()) step.ld0 = make_load(previous[i], 3, 0, 0);
+        script.push_back(step);
+      end
+      previous.delete();
+      for (int i = 0; i < count; i++) previous.push_back(base + 8 * i);
+      idle(4);
+      script.push_back(retire_bundle(1, 0));
+      for (int i = 0; i < 12; i++)
+        script.push_back(bundle(make_load(previous[i % count], 3, 0, 0), make_load(previous[(i + 1) % count], 3, 0, 0)));
+    end
+    play();
+    settle();
+    foreach (previous[i]) script.push_back(bundle(make_load(previous[i], 3, 0, 0)));
+    play();
+  endtask
+
+  // One line write that holds all but five entries of the buffer, so that its release range wraps past most
+  // entries. The drain waits behind two lines that the L1 holds, while several regions store to the same line.
+  // Each round moves the range back by three entries.
+  task automatic sub_long_line();
+    logic [39:0] base;
+    int          total;
+
+    total = buffer_capacity - 5;
+    for (int round = 0; round < 6; round++) begin
+      begin_subtest($sformatf("line write of %0d entries released across the end of the buffer, round %0d", total, round));
+      settle();
+      l1_mode = L1_NEVER;
+      for (int i = 0; i < 2; i++) begin
+        script.push_back(bundle('0, '0, make_store(address(new_tag(), 1 + i, i), 8'hff, random64())));
+        idle(5);
+        script.push_back(retire_bundle(1, 0));
+      end
+      base = address(new_tag(), 4 * round, 0);
+      for (int first = 0; first < total; first += 7) begin
+        for (int d = 0; d < 7 && first + d < total; d++)
+          script.push_back(bundle('0, '0, make_store(base + 8 * d, 8'hff, random64())));
+        idle(4);
+        script.push_back(retire_bundle(1, 0));
+      end
+      play(2);
+      if (model.undrained_entries() != total + 2)
+        fail($sformatf("%0d committed entries held, expected %0d", model.undrained_entries(), total + 2));
+
+      // read every doubleword of the line while it drains and after it has left
+      l1_mode = L1_ALWAYS;
+      for (int i = 0; i < 40; i++)
+        script.push_back(bundle(make_load(base + 8 * (i % 7), 3, 0, 0), make_load(base + 8 * ((i + 3) % 7), 3, 0, 0)));
+      play();
+      wait_quiet();
+      for (int d = 0; d < 7; d++) script.push_back(bundle(make_load(base + 8 * d, 3, 0, 0)));
+      play();
+    end
+    settle();
+  endtask
+
+  // R1: a partial store merges into whichever entry holds its doubleword
+  task automatic sub_merge_every_entry();
+    load_op_t loads[$];
+
+    begin_subtest("R1 two partial stores merged in every buffer entry");
+    settle();
+    for (int region = 0; region < 12; region++) begin
+      logic [39:0] d[4];
+      for (int j = 0; j < 4; j++) begin
+        d[j] = address(new_tag(), 24 + j, j % 2);
+        script.push_back(bundle('0, '0, make_store(d[j], 8'h0f, random64())));
+      end
+      for (int j = 0; j < 4; j++) script.push_back(bundle('0, '0, make_store(d[j] + 4, 8'hf0, random64())));
+      for (int j = 0; j < 4; j++) begin
+        loads.push_back(make_load(d[j], 3, 0, 0));
+        script.push_back(bundle(loads[loads.size() - 1]));
+      end
+      idle(1);
+      script.push_back(retire_bundle(1, 0));
+    end
+    play();
+    foreach (loads[i]) expect_fwd("8-byte load over two merged halves", loads[i], 8'hff, 0);
+    settle();
+  endtask
+
   task automatic run_directed();
     report_progress = 0;
     l1_mode = L1_ALWAYS;
@@ -1860,6 +2335,15 @@ fewest_entries_held = recent_entries;
     sub_queued_other_sets();
     sub_queue_pressure();
     sub_set_sweep();
+    sub_s1();
+    sub_s2();
+    sub_s3();
+    sub_s4();
+    sub_queued_ways();
+    sub_queue_positions();
+    sub_release_wrap();
+    sub_long_line();
+    sub_merge_every_entry();
   endtask
 
   // Core reset in mid-traffic
@@ -1882,7 +2366,7 @@ fewest_entries_held = recent_entries;
       end
       wait_cycles(60 + $urandom % 120);
       start = cycle + 10;
-      begin_subtest($sformatf("core reset of %0d cycles in mid-traffic", lengths[i]));
+      begin_subtest($sformatf("R7 core reset of %0d cycles in mid-traffic", lengths[i]));
       while (cycle < start - 8) @(cycle_done);
       l1_mode = L1_NEVER;
       while (cycle < start - 2) @(cycle_done);
@@ -2314,7 +2798,7 @@ fewest_entries_held = recent_entries;
   // Workload: two loads and a store in every cycle of each region
   task automatic run_workload();
     real ops;
-    begin_subtest("workload");
+    begin_subtest("R3 workload of two loads and a store in every region cycle");
     report_progress = 1;
     l1_mode = L1_ALWAYS;
     check_reset_readies = 0;
@@ -2336,12 +2820,26 @@ fewest_entries_held = recent_entries;
     if (model.faults == 0) fail("workload raised no alias fault");
   endtask
 
+  // Leave a record with one of the traffic's tags in every way SRAM word, then commit, so that the traffic
+  // meets stale words in every way below and above the fill counts (R2)
+  task automatic fill_stale_records();
+    begin_subtest("R2 stale records of the traffic's tags in every way word");
+    for (int way = 0; way < 8; way++)
+      for (int set = 0; set < 128; set++)
+        script.push_back(bundle(make_load({traffic.tags[$urandom % 8], 7'(set), 1'b0, 3'($urandom)}, 3, 1, 3'($urandom)),
+                                make_load({traffic.tags[$urandom % 8], 7'(set), 1'b1, 3'($urandom)}, 3, 1, 3'($urandom))));
+    idle(5);
+    script.push_back(retire_bundle(1, 0));
+    play();
+  endtask
+
   // Random traffic with commits, rollbacks, overflows, bank conflicts and L1 back-pressure
   task automatic run_random();
     int length;
+    fill_stale_records();
     begin_subtest($sformatf("random seed %0d", seed));
     report_progress = 1;
-    length = 5000;
+    length = cycle + 5000;
     case (seed % 3)
       0: begin
         traffic.narrow_percent = 60;
@@ -2400,6 +2898,8 @@ fewest_entries_held = recent_entries;
     fewest_entries_held = 999;
     last_protected_load = -100;
     foreach (r6_outcomes[i]) r6_outcomes[i] = 0;
+    pair_held_cycles = 0;
+    buffer_capacity = 32;
     apb_start_time = 0.0;
     apb_done_time = 0.0;
     rst_n = 0;
@@ -2444,7 +2944,7 @@ fewest_entries_held = recent_entries;
     clocks_on = 1;
 
     // Watchdog
-    limit_us = test == "reset_apb" ? 800.0 : 200.0;
+    limit_us = test == "reset_apb" || test == "apb" ? 1000.0 : 200.0;
     fork
       begin
         #(limit_us * 1000.0);
@@ -2464,7 +2964,10 @@ fewest_entries_held = recent_entries;
       "directed": run_directed();
       "reset", "resets": run_reset();
       "reset_apb": run_reset_apb();
-      "apb": run_apb();
+      "apb": begin
+        run_apb();
+        run_reset_apb();
+      end
       "fill": run_fill();
       default: fail($sformatf("unknown test %s", test));
     endcase
