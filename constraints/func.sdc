@@ -6,17 +6,6 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 40 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 
-# Register access crossing
-# The APB slave holds address, write data and request stable until the acknowledge has come back through mob_sync,
-# so only the skew across the request bundle needs a bound, here one core clock period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The core side holds read data and error bit stable until the request falls, so the return bundle gets the same bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# The two clocks are asynchronous, so no hold relation exists from pclk to clk; the synchronizers absorb it.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# Likewise no hold relation exists from clk to pclk.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -38,7 +27,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-# Load and store ports
+# clk: load and store ports
 set load_store_in [get_ports {ld0_* ld1_* st_*} -filter "direction == input"]
 set ready_out [get_ports {ld0_ready ld1_ready st_ready}]
 set_input_delay {*}$outside -max 560 $load_store_in
@@ -46,35 +35,35 @@ set_input_delay {*}$outside -min 0 $load_store_in
 set_output_delay {*}$outside -max 625 $ready_out
 set_output_delay {*}$outside -min 0 $ready_out
 
-# Forwarded data
+# clk: forwarded data
 set_output_delay {*}$outside -max 625 [get_ports fwd*]
 set_output_delay {*}$outside -min 0 [get_ports fwd*]
 
-# Retire
+# clk: retire
 set_input_delay {*}$outside -max 680 [get_ports ret_*]
 set_input_delay {*}$outside -min 0 [get_ports ret_*]
 
-# Alias fault
+# clk: alias fault
 set_output_delay {*}$outside -max 560 [get_ports alias_*]
 set_output_delay {*}$outside -min 0 [get_ports alias_*]
 
-# Drain to the L1
+# clk: drain to the L1
 set_input_delay {*}$outside -max 500 [get_ports l1_wr_ready]
 set_input_delay {*}$outside -min 0 [get_ports l1_wr_ready]
 set_output_delay {*}$outside -max 500 [get_ports {l1_wr_valid l1_wr_addr* l1_wr_data* l1_wr_mask*}]
 set_output_delay {*}$outside -min 0 [get_ports {l1_wr_valid l1_wr_addr* l1_wr_data* l1_wr_mask*}]
 
-# Fill bus
+# clk: fill bus
 set_input_delay {*}$outside -max 680 [get_ports fill_in_*]
 set_input_delay {*}$outside -min 0 [get_ports fill_in_*]
 set_output_delay {*}$outside -max 625 [get_ports fill_out_*]
 set_output_delay {*}$outside -min 0 [get_ports fill_out_*]
 
-# Core reset
+# clk: core reset
 set_input_delay {*}$outside -max 560 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# APB
+# pclk: APB
 set apb_in [get_ports {presetn psel penable pwrite paddr* pwdata*}]
 set apb_out [get_ports {prdata* pready pslverr}]
 set_input_delay {*}$apb_outside -max 4000 $apb_in
@@ -93,3 +82,14 @@ set_input_delay {*}$apb_outside -max 560 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_outside -max 625 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
+
+# Register access crossing between clk and pclk
+# The APB slave holds address, write data and request stable until the acknowledge has come back through mob_sync,
+# so only the skew across the request bundle needs a bound, here one core clock period.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The core side holds read data and error bit stable until the request falls, so the return bundle gets the same bound.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The two clocks are asynchronous, so no hold relation exists from pclk to clk; the synchronizers absorb it.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Likewise no hold relation exists from clk to pclk.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

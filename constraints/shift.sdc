@@ -10,16 +10,6 @@ set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 # Every scan flop takes its scan input and every clock gate passes its clock while scan_en is high.
 set_case_analysis 1 [get_ports scan_en]
 
-# Crossing
-# No chain mixes the clocks, but the functional crossing paths stay in the netlist: give them the functional bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The same bound holds for the paths from clk to pclk.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# The two clocks are asynchronous, so no hold relation exists from pclk to clk.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# Likewise no hold relation exists from clk to pclk.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -41,7 +31,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-# Ports on pclk: APB and chain 8
+# pclk: APB and chain 8
 set apb_in [get_ports {presetn psel penable pwrite paddr* pwdata* scan_in[8]}]
 set apb_out [get_ports {prdata* pready pslverr scan_out[8]}]
 set_input_delay {*}$apb_outside -max 4000 $apb_in
@@ -49,10 +39,20 @@ set_input_delay {*}$apb_outside -min 0 $apb_in
 set_output_delay {*}$apb_outside -max 4000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
-# Ports on clk
+# clk: every other port
 set core_in [get_ports {ld0_* ld1_* st_* ret_* l1_wr_ready fill_in_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} -filter "direction == input"]
 set core_out [get_ports {ld0_ready ld1_ready st_ready fwd* alias_* l1_wr_valid l1_wr_addr* l1_wr_data* l1_wr_mask* fill_out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$outside -max 4000 $core_in
 set_input_delay {*}$outside -min 0 $core_in
 set_output_delay {*}$outside -max 4000 $core_out
 set_output_delay {*}$outside -min 0 $core_out
+
+# Register access crossing between clk and pclk
+# No chain mixes the clocks, but the functional crossing paths stay in the netlist: give them the functional bound.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The same bound holds for the paths from clk to pclk.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The two clocks are asynchronous, so no hold relation exists from pclk to clk.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Likewise no hold relation exists from clk to pclk.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -30,6 +30,10 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
+# Trial synthesis at another store-buffer size than the RTL default
+ifneq ($(MOB_SB_ENTRIES),)
+export VERILOG_TOP_PARAMS = SB_ENTRIES $(MOB_SB_ENTRIES)
+endif
 export SYNTH_SCRIPT = $(MOB_FLOW)/synth.tcl
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
@@ -72,6 +76,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(MOB_FLOW)/place_guides.tcl
 export MOB_FILL_DENSITY = 0.5
+export MOB_STATE_DENSITY = 0.5
 export POST_GLOBAL_PLACE_TCL = $(MOB_FLOW)/scan_stitch.tcl
 export MOB_CHAINS_CLK = 8
 export MOB_CHAINS_PCLK = 1

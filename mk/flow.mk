@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_RUN ?= base
 FLOW_VARIANT ?= base
 NUM_CORES ?= 8
+MOB_SB_ENTRIES ?=
 
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_WORK := $(abspath build/flow/$(FLOW_RUN))
@@ -19,7 +20,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  $(if $(MOB_RTL),MOB_RTL="$(abspath $(MOB_RTL))")
+  $(if $(MOB_RTL),MOB_RTL="$(abspath $(MOB_RTL))") $(if $(MOB_SB_ENTRIES),MOB_SB_ENTRIES=$(MOB_SB_ENTRIES))
 
 FLOW_RTL = $(if $(MOB_RTL),$(MOB_RTL),$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON = flow/config.mk flow/plan.tcl flow/checks.tcl
@@ -29,7 +30,7 @@ FLOW_SDC_INPUTS = $(FLOW_STAMPS)/synth flow/plan.tcl flow/checks.tcl flow/sdc_ch
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/sdc $(FLOW_COMMON) flow/floorplan.tcl flow/io_placement.tcl \
   flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_COMMON) flow/query.tcl flow/place_guides.tcl flow/scan_stitch.tcl
-FLOW_SETTINGS = $(FLOW_DONT_USE) $(FLOW_VARIANT) $(NUM_CORES) $(MOB_RTL) \
+FLOW_SETTINGS = $(FLOW_DONT_USE) $(FLOW_VARIANT) $(NUM_CORES) $(MOB_RTL) $(MOB_SB_ENTRIES) \
   $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
 
 # Hash of a stage's input files and settings
@@ -57,7 +58,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad picture flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),\
@@ -87,16 +88,30 @@ check-floorplan: place
 	  CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb CHECK_PLACED_ODB=$(PLACED_ODB) \
 	  CHECK_CONFIG=$(FLOW_CONFIG)
 
-# The check must fail on a damaged floorplan
+# The check must fail on a damaged floorplan, in each of the checks that the damage breaks
+FLOORPLAN_BAD := tests/cases/floorplan_bad
 check-floorplan-bad: place
 	@if $(FLOW_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_bad \
 	  CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb CHECK_PLACED_ODB=$(PLACED_ODB) \
-	  CHECK_CONFIG=$(abspath tests/cases/floorplan_bad/config.mk) \
-	  CHECK_DAMAGE=$(abspath tests/cases/floorplan_bad/damage.tcl); then \
+	  CHECK_CONFIG=$(abspath $(FLOORPLAN_BAD)/config.mk) \
+	  CHECK_DAMAGE=$(abspath $(FLOORPLAN_BAD)/damage.tcl); then \
 	  echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; \
-	else \
-	  echo "check-floorplan-bad: the check failed the damaged floorplan, as it must"; \
-	fi
+	fi; \
+	missing=0; \
+	while read -r name; do \
+	  if grep -F "check $$name " $(FLOW_LOGS)/check_floorplan_bad.log | grep -q " FAIL "; then \
+	    echo "check-floorplan-bad: '$$name' failed, as it must"; \
+	  else \
+	    echo "check-floorplan-bad: '$$name' did not fail"; missing=1; \
+	  fi; \
+	done < $(FLOORPLAN_BAD)/expected_failures.txt; \
+	exit $$missing
+
+# Picture of the placed design for the run records
+PICTURE_PNG ?= build/picture.png
+picture: place
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=800 \
+	  openroad -no_splash -exit flow/picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

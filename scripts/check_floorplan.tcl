@@ -30,13 +30,16 @@ foreach var {CHECK_FLOORPLAN_ODB CHECK_PLACED_ODB CHECK_CONFIG MOB_FLOW} {
 source $::env(MOB_FLOW)/plan.tcl
 source $::env(MOB_FLOW)/query.tcl
 
-# Settings of the flow
-proc setting {name} {
+# Settings of the flow, following references to other settings of the same file
+proc setting {name {depth 0}} {
   set text [read [set file [open $::env(CHECK_CONFIG)]]]
   close $file
   if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*(\\S+)\\s*$" $text -> value]} {
     puts "check_floorplan: $name is not set in $::env(CHECK_CONFIG)"
     exit 1
+  }
+  if {[regexp {^\$\((\w+)\)$} $value -> other] && $depth < 8} {
+    return [setting $other [expr {$depth + 1}]]
   }
   return $value
 }
@@ -301,6 +304,52 @@ foreach channel [dict get $plan channels] bank {0 1} {
   check "bank $bank channel cell density" [expr {$sites > 0 && $density <= $max_channel_density}] \
     [format "%.1f%% of %.1f um2 of sites" $density $sites]
 }
+
+# Test enable of every scan flop and clock gate, through buffers and an even number of inverters
+proc enable_source {iterm} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "open"
+    }
+    set driver [mob_driver $net]
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [expr {$inverted ? "~[$driver getName]" : [$driver getName]}]
+    }
+    set inst [$driver getInst]
+    if {![mob_is_buffer $inst]} {
+      return [$inst getName]
+    }
+    if {[string match *INV* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set iterm [mob_input $inst]
+  }
+  return "too deep"
+}
+set gates 0
+set scan_cells 0
+set enable_problems {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    incr gates
+  } elseif {[string match SDFH* $master]} {
+    incr scan_cells
+  } else {
+    continue
+  }
+  set source [enable_source [$inst findITerm SE]]
+  if {$source ne "scan_en"} {
+    lappend enable_problems "[$inst getName]/SE from $source"
+  }
+}
+check "test enables on scan_en" [expr {$gates > 0 && ![llength $enable_problems]}] \
+  [expr {[llength $enable_problems] ? "[llength $enable_problems] wrong, first [lindex $enable_problems 0]" : "$gates clock gates, $scan_cells scan flops"}]
 
 # Scan chains from scan_in to scan_out
 proc next_scan_pins {net} {

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/mob/base/results/1_synth.v"
-odb = "build/flow/mob/base/results/6_final.odb"
-gds = "build/flow/mob/base/results/6_final.gds"
+synth = "build/flow/base/results/asap7/mob/base/1_synth.v"
+odb = "build/flow/base/results/asap7/mob/base/6_final.odb"
+gds = "build/flow/base/results/asap7/mob/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,3 +22,32 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement. With scan_en low the scan flops and clock gates act as the synthesized ones"
+
+# Register access handshake, pclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg", "apb_reset_reg"]
+reason = "the request level and the registered APB reset reach clk through the two-flop synchronizers in mob_csr"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write_reg", "request_address*", "request_wdata*"]
+reason = "held by the APB slave from before the request rises until the acknowledge has come back, and sampled in clk only on the rising edge of the synchronized request"
+
+# Register access handshake, clk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_reg"]
+reason = "the acknowledge level reaches pclk through the two-flop synchronizer in mob_apb"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_rdata*", "response_error_reg"]
+reason = "written in clk when a request is served and held until the request falls, and sampled in pclk only once the synchronized acknowledge has risen"

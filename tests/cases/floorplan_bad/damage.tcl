@@ -21,3 +21,20 @@ foreach iterm [$net getITerms] {
     $iterm disconnect
   }
 }
+
+# Leave one clock gate's test enable open
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    [$inst findITerm SE] disconnect
+    break
+  }
+}
+
+# Move a load port pin to the east edge and the clock pin to the top of the west edge
+set die [$block getDieArea]
+foreach {name x y} [list ld0_valid [$die xMax] [expr {[$die yMax] / 2}] clk [$die xMin] [expr {[$die yMax] - 2000}]] {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set layer [[lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0] getTechLayer]
+  place_pin -pin_name $name -layer [$layer getName] -location [list [mob_um $x] [mob_um $y]] \
+    -pin_size [list [mob_um [$box dx]] [mob_um [$box dy]]] -force_to_die_boundary
+}

@@ -1,0 +1,157 @@
+Runs
+====
+
+Each run builds ``mob`` from this repository with ``make place NUM_CORES=8``,
+or ``make synth`` for a trial synthesis, and keeps its results in
+``build/flow/``. A run is named after the furthest stage that it was meant to
+reach, and each one that decided something has its own record beside this
+file. ``place-9`` is the current placement.
+
+.. image:: place-9.png
+   :width: 800
+
+``place-9.png`` is drawn from the placed database by ``make picture
+PICTURE_PNG=runs/place-9.png`` (``flow/picture.tcl``). Macros are outlined. The
+store-buffer entries are green, the set state of both banks yellow, the fill
+stages cyan, the write combiner magenta, each bank's load, queue, snoop and
+fault flops red, and the forwarding registers dark green.
+
+Timing figures are at the slow corner (SS, 0.63 V, 100 C) in mode ``func``,
+with the flow's constraints (scan flops, clock gates, 5% OCV, 40 ps setup
+uncertainty), ideal clocks and placement parasitics. Paths through the SRAM
+macros rest on their typical-only views, so those figures are estimates. Hold
+is the worst hold slack over the slow and fast corners with ideal clocks,
+before any hold repair. Overflow is the global placer's estimate of routing
+overflow as a share of its tiles. No run was routed, so there is no DRC count.
+Area is the standard-cell area without taps and macros (the 19 macros add
+6,480.7 um²). Cells after synthesis is Yosys's count with the macros, and after
+placement the placed standard cells without taps, with port and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Cells
+   * - ``synth-40``
+     - 8d3bce8
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,825.9
+     - 42,884
+   * - ``synth-32``
+     - working tree
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,370.5
+     - 39,458
+   * - ``place-1``
+     - 8d3bce8
+     - global placement
+     - −263.1
+     - −297,438
+     - −10.9
+     - 13.0%
+     - 
+     - 7,006.8
+     - 49,160
+   * - ``place-2``
+     - working tree
+     - global placement
+     - −184.7
+     - −164,586
+     - −12.2
+     - 12.4%
+     - 
+     - 6,720.0
+     - 46,951
+   * - ``place-3``
+     - working tree
+     - global placement
+     - −177.9
+     - −101,998
+     - −10.1
+     - 10.6%
+     - 
+     - 6,745.3
+     - 46,497
+   * - ``place-4``
+     - working tree
+     - global placement
+     - −178.2
+     - −52,285
+     - −12.0
+     - 15.0%
+     - 
+     - 6,848.4
+     - 47,035
+   * - ``place-5``
+     - working tree
+     - global placement
+     - −96.2
+     - −1,903
+     - −16.7
+     - 25.2%
+     - 
+     - 7,116.5
+     - 49,307
+   * - ``place-6``
+     - working tree
+     - stopped in global placement
+     - 
+     - 
+     - 
+     - 29.2%
+     - 
+     - 
+     - 
+   * - ``place-7``
+     - working tree
+     - global placement
+     - −30,364.7
+     - −160,134,761
+     - −16.4
+     - 28.5%
+     - 
+     - 7,115.1
+     - 49,243
+   * - ``place-8``
+     - working tree
+     - global placement
+     - +13.4
+     - 0
+     - −16.7
+     - 24.5%
+     - 
+     - 7,122.4
+     - 49,346
+   * - ``place-9``
+     - working tree
+     - global placement
+     - +86.3
+     - 0
+     - −8.9
+     - 6.3%
+     - 
+     - 6,767.5
+     - 46,041
+
+Runs on the working tree of commit 8d3bce8 (``synth-32`` to ``place-4``) carry
+the flow, constraint and RTL changes that their records describe. From
+``place-5`` on, the RTL is that of commit 9dd1a8c and the flow is uncommitted.
+``flow-checks`` records the flow's own checks on bad inputs.
