@@ -27,7 +27,10 @@ running.
 Retire rules
 ------------
 
-The core must keep these rules, which the message model checks.
+The core must keep these rules, and the message model was checked with a core
+that keeps them. The testbench keeps both commit gaps given below. Its
+reference model flags a commit sent sooner than five cycles after the region's
+last store, but it does not check the spacing between commits.
 
 * Offer the requests of a bundle together, and offer the next bundle only when
   every request of the current one has been accepted. A load and a store
@@ -46,7 +49,7 @@ The core must keep these rules, which the message model checks.
 * A load accepted in the four cycles before a commit gets its response in or
   after the commit cycle. If that response carries ``fwdN_replay``, roll back
   the region open by then and resume at the replayed load. Send commits at
-  least four cycles apart, so that no response arrives behind two commits.
+  least five cycles apart, so that no response arrives behind two commits.
 
 Both response latencies are fixed at four cycles, so the core can tell the
 region of every response and fault from its cycle.
@@ -75,9 +78,9 @@ ports busy.
    * - 32
      - 0.89
      - 2.89
-   * - 40
-     - 0.91
-     - 2.91
+   * - 38
+     - 0.90
+     - 2.90
 
 A region holds at most ``SB_ENTRIES`` stores to distinct doublewords, fewer
 while committed stores of the previous region still wait for the L1. Stores to
@@ -150,19 +153,20 @@ Port budgets
 
 Budgets are external delays from the mean clock arrival at the registers, with
 40 ps of setup uncertainty and 5% OCV inside. Every input goes to a register
-and every output comes from one, except the readies, each of which is the AND of
-the reset register and one or two ready registers.
+and every output comes from one, except the readies and ``l1_wr_valid``. Each
+of those is the AND of the reset register and one or two registers.
 
 Scan
 ----
 
-The block has nine scan chains. Chains 0 to 7 hold the ``clk`` flops, about
-875 each at ``SB_ENTRIES`` = 40, and chain 8 holds the 83 ``pclk`` flops. No
-chain mixes the clocks. ``scan_en`` selects the scan input of every flop and
-opens every clock gate. Shift runs at 100 MHz on both clocks. The chains are
-stitched after global placement in rows from the south, with each synchronizer's
-second stage right behind its first and no chain ending on a crossing capture.
-In the RTL ``scan_out`` is tied low.
+The block has nine scan chains. In run ``place-9`` chains 0 to 7 hold the
+7,383 ``clk`` flops, 922 to 924 each, and chain 8 holds the 52 ``pclk`` flops,
+7,435 scan flops in all. No chain mixes the clocks. ``scan_en`` selects the
+scan input of every flop and drives the test enable of all 244 clock gates.
+Shift runs at 100 MHz on both clocks. The chains are stitched after global
+placement in rows from the south, with each synchronizer's second stage right
+behind its first and no chain ending on a crossing capture. In the RTL
+``scan_out`` is tied low.
 
 APB
 ---
@@ -199,10 +203,10 @@ only the port budgets.
 Footprint
 ---------
 
-Run ``synth-40`` gave a die of 206.30 x 128.79 um. The size follows
-``SB_ENTRIES`` and the synthesized area, so take it from the final run. Signal
-pins are on M4 to M7 and signals route on M1 to M7. M8 and M9 carry only the
-power mesh.
+Run ``place-9`` (``SB_ENTRIES`` = 38) gave a die of 204.876 x 128.250 um. The
+size follows ``SB_ENTRIES`` and the synthesized area, so take it from the final
+run. Signal pins are on M4 to M7, and signals route on M2 to M7. M8 and M9
+carry only the power mesh.
 
 Hand-off views
 --------------

@@ -334,13 +334,20 @@ store to a doubleword whose earlier store is already committed and still
 buffered is a separate store.
 
 ``st_ready`` is low whenever ``ldN_ready`` is low or the core domain is in
-reset. Otherwise it is a registered flag, high after reset. Entries in use are
-those allocated and not yet freed, and an entry is freed at the end of the
-third cycle after the L1 accepted its line write. ``st_ready`` is high in cycle
-t+1 when, in cycle t, the entries in use after that cycle's frees, plus one for
-a store accepted in t−1, come to at most ``SB_ENTRIES`` − 2. A store that
-merges counts as one in use for this, and a rollback is not counted until the
-next cycle. The buffer therefore holds up to ``SB_ENTRIES`` stores.
+reset. Otherwise it is a registered flag, high after reset. A store accepted in
+cycle a takes an entry at the end of a+1 unless it merges or its mask is 0,
+and an entry is freed at the end of the third cycle after the L1 accepted its
+line write. In cycle t the block counts
+
+* the entries taken before t and not freed at the end of t,
+* one for a store accepted in t−1 whose ``st_mask`` is not 0,
+* one for a store accepted in t, whatever its mask.
+
+``st_ready`` is high in t+1 when this count is at most ``SB_ENTRIES`` − 1. The
+stores of t−1 and t count even when they merge, and a rollback frees nothing in
+the count until the next cycle. The buffer therefore holds up to ``SB_ENTRIES``
+stores, and a region alone in the buffer can fill every entry. ``st_ready``
+falls only when one more store could find the buffer full.
 
 The load readies, and with them ``st_ready``, hold loads back while an insert
 queue of the load-protect table could overflow. They are registered and high

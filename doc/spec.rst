@@ -103,8 +103,9 @@ In ``shift`` ``scan_en`` is 1 and every chain shifts on its own clock at
 mixes the clocks. Every clock gate is an ASAP7 ICG cell whose test enable is
 driven by ``scan_en``. The two explicit gates of the fill pipeline sit behind
 the wrapper ``mob_icg``, and synthesis adds a gate for every enable register of
-eight or more flops. Setup and hold uncertainty are 40 ps and 10 ps in both
-modes, with 5% OCV on cells and nets.
+eight or more flops (242 in run ``place-9``, so 244 gates in all). Setup and
+hold uncertainty are 40 ps and 10 ps in both modes, with 5% OCV on cells and
+nets.
 
 ``rst_n`` and ``presetn`` are active low and synchronous to their own clocks,
 because ASAP7 has no scan flop with an asynchronous reset. ``rst_n`` is
@@ -147,7 +148,8 @@ Units
      - drain candidate, two 64-byte lines with byte masks, L1 write port
    * - Load-protect table
      - ``mob_lpt`` with two ``mob_lpt_bank``
-     - set state, insert queues, 16 way SRAMs, compare fold, fault pipeline
+     - in each bank its own load registers, predecoded set selects, set state,
+       insert queue, eight way SRAMs and compare fold, then the fault pipeline
    * - Fill pipeline
      - ``mob_fill``
      - two register stages for 600 bits
@@ -176,8 +178,11 @@ cycle n+1.
      - Load on port N
      - Store
    * - n
-     - accepted, address, decoded bytes, slot and protect bit registered
-     - accepted, doubleword address, data and mask registered
+     - accepted, address and decoded bytes registered at the west edge, a
+       protected load's set, tag, bytes and slot registered in its bank with
+       the set index predecoded
+     - accepted, doubleword address, data and mask registered, set index
+       predecoded in the store's bank
    * - n+1
      - every valid entry compared, youngest match and cover registered, a
        protected load takes a way and writes its record or queues it
@@ -260,6 +265,18 @@ count and an overflow bit, in flops. Ways fill in order, port 0 first when
 both loads go to one set. A protected load to a full set sets overflow and
 writes nothing.
 
+Each bank registers its own protected loads, steered by address bit 3 as they
+are accepted, and the west-edge load registers serve only the store buffer.
+The bank also registers the set index of both load ports and of the store in
+predecoded form, as 8 high lines (index bits 6 to 4) and 16 low lines (bits 3
+to 0). A set is then selected by the AND of one high and one low line. Writes
+select with ``set_high`` and ``set_low``. Reads select with a second copy of
+the high lines (``read_high``), which is registered empty in the cycle after a
+commit, rollback or reset. The registers sit in the bank and the decode ahead
+of them because, with one shared load register and a binary index, the reads
+and writes of the state missed the cycle by up to 178 ps (runs ``place-2`` and
+``place-3``).
+
 A record is written to its way at the end of its n+1. It waits instead in the
 bank's insert queue when a store reads the bank in that cycle, or when port 1
 needs the way SRAM that port 0 writes. The queue holds at most four records,
@@ -286,8 +303,13 @@ Requests accepted in c belong to the next region.
   so every gated entry becomes committed.
 * Rollback moves the tail back to the commit pointer, clears every gated entry
   and drops the store in its stage 1.
-* Both clear every fill count, overflow bit and insert queue at the end of c.
-  Records of loads in their stage 1 in c are dropped.
+* Both empty the insert queues at the end of c. The set state is emptied
+  through one flop in each bank (``cleared``), which the pulse or a core reset
+  sets at the end of c. In c+1 every read sees the state empty, and at the end
+  of c+1 every set that no load accepted in c writes is emptied. The state
+  therefore acts as if it had been cleared at the end of c, and the records of
+  loads in their stage 1 in c are dropped. The pulse cannot reach the 1,280
+  set-state flops directly in the 530 ps left after its budget.
 * Rollback also drops the snoop of a store in its stage 1 and clears the bank
   fault flops and the alias register. The faults of stores accepted in c−3 to
   c−1 are therefore cleared. The fault of the store accepted in c−4 is on the
@@ -402,11 +424,14 @@ a core margin m = 2.16 um on every side, it takes
 
 It solves four times, each time with the tap area of the previous core.
 
-For run ``synth-40`` this gave a core of 201.98 x 124.47 um (461 rows,
-25,140 um²) and a die of 206.30 x 128.79 um, aspect 1.60. At 52% the
-core holds 13,073 um². The 19 macros take 6,481 um², which
-leaves 6,592 um² for standard cells with their scan growth and the
-taps.
+For run ``place-9`` (``SB_ENTRIES`` = 38) the sums were C = 5,840.7 um²,
+G = 542.0 um² (7,435 flops), M = 6,480.7 um² and T = 61.0 um², so
+A = 24,855 um². This gave a core of 200.56 x 123.93 um (459 rows) and a die of
+204.88 x 128.25 um, aspect 1.60 (1.5975 after the rounding to rows and sites).
+At 52% the core holds 12,924 um². The 19 macros take 6,481 um², which leaves
+6,444 um² for standard cells with their scan growth and the taps.
+``make check-floorplan`` measured 52.27% over the core with the taps as
+inserted.
 
 Regions
 ~~~~~~~
@@ -414,7 +439,7 @@ Regions
 Macro positions come from the core box by fixed rules. The cluster is placed
 between the west and east bands with 56% of the spare width on the west,
 because the west holds more logic. The coordinates below are those of run
-``synth-40``, in um from the die origin.
+``place-9``, in um from the die origin.
 
 .. list-table::
    :header-rows: 1
@@ -424,32 +449,33 @@ because the west holds more logic. The coordinates below are those of run
      - Position
      - Contents
    * - West band
-     - x 2.2 to 40.6, full height
+     - x 2.2 to 39.7, full height
      - port registers, store-buffer entries and both searches, ``fwdN`` and
        alias output registers, pins facing west
    * - Data copies 0 and 1
-     - x 40.6 to 48.9, y 36.7 to 92.8
+     - x 39.7 to 48.1, y 36.7 to 92.8
      - stacked against the cluster's west side, pins facing west
    * - Load-protect cluster
-     - x 48.9 to 167.8, y 21.6 to 108.0
+     - x 48.1 to 167.0, y 21.6 to 108.0
      - four columns of four way SRAMs, bank 0 in the west pair and bank 1 in
        the east pair
    * - Bank channels
-     - x 65.6 to 85.6 and 131.1 to 151.1, 20 um wide
-     - the bank's SRAM input logic, insert queue, compares and fold flop,
-       between columns whose pins face each other
+     - x 64.8 to 84.8 and 130.3 to 150.3, 20 um wide
+     - the bank's load registers, SRAM input logic, insert queue, compares and
+       fold flop, between columns whose pins face each other
    * - Corridor
-     - x 102.4 to 114.4, 12 um wide
+     - x 101.6 to 113.6, 12 um wide
      - no cells, faces only macro backs, carries the fill bus and cluster
        wiring
    * - South and north strips
-     - y 2.2 to 19.6 and 110.0 to 126.6
-     - fill stage 1 in the south, fill stage 2 in the north
+     - y 2.2 to 19.6 and 110.0 to 126.1
+     - fill stage 1 and bank 0's set state in the south, fill stage 2 and
+       bank 1's set state in the north
    * - Data copy 2
-     - x 167.8 to 176.2, y 49.7 to 77.7
+     - x 167.0 to 175.4, y 49.7 to 77.7
      - against the cluster's east side, pins facing east
    * - East band
-     - x 176.2 to 204.1, full height
+     - x 175.4 to 202.7, full height
      - drain candidate, combiner lines and L1 output registers
    * - South-west corner
      - south edge from x 3 to 34
@@ -458,26 +484,75 @@ because the west holds more logic. The coordinates below are those of run
 Each bank's ways 0 to 3 go up its west column and ways 4 to 7 up its east
 column. Macros keep a halo of 2 um to the rows. Macros in a column, and the
 data copies against the cluster, are placed flush, because rows shorter than
-14 um between them would lose their taps. Each fill stage is held by a placement
-region along its edge, under its pin band, sized for 50% density. The placer
-would otherwise spread both stages evenly from south to north, into the compare
-channels. The set state of each bank is meant to sit at its channel's mouth.
-No region holds it yet, and the channel density check after global placement
-covers where it lands.
+14 um between them would lose their taps.
 
-A channel of 20 um has 16 um of rows inside the halos, so its rows hold
-16 x 86.4 = 1,382 um² of sites. The floorplan check holds the cells
-placed in each channel to at most 70% of that (968 um²), which keeps
-415 um² free for hold repair and the ECO.
+Seven placement regions hold the flops whose place decides the critical paths.
+Each is sized for its flops at 50% density. The placer keeps every other cell
+out of a region's box, so each box is only as large as its flops need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Placement region
+     - Box in ``place-9``
+     - Cells
+   * - ``fill_stage1``
+     - x 68.6 to 146.4, y 2.2 to 7.8
+     - the 600 stage-1 fill flops
+   * - ``fill_stage2``
+     - x 71.1 to 146.5, y 120.2 to 126.1
+     - the 600 stage-2 fill flops
+   * - ``set_state0``
+     - x 52.0 to 97.7, y 7.8 to 19.6
+     - bank 0's fill counts and overflow bits, ``cleared``, ``set_high``,
+       ``set_low`` and ``read_high`` (737 cells)
+   * - ``set_state1``
+     - x 113.9 to 166.7, y 110.0 to 120.2
+     - the same for bank 1 (736 cells)
+   * - ``channel0``, ``channel1``
+     - x 72.8 to 76.8 and 138.3 to 142.3, y 19.6 to 110.0
+     - each bank's load registers, insert queue, snoop and fault flops (354
+       cells each)
+   * - ``store_buffer``
+     - x 27.1 to 37.7, y 2.2 to 126.1
+     - the entries and the head, commit and tail pointers (1,807 cells)
+
+Each fill stage lies in a strip along its edge under its pin band. The two
+stages connect only to their pins and to each other, and the placer would
+otherwise spread them evenly from south to north, into the compare channels.
+
+Each bank's set state is held at its channel's mouth, between the fill strip
+and the macro halo and centred on the channel, bank 0 at the south and bank 1
+at the north. The channel logic reads and writes it in the cycle after a load
+is accepted. Left free, it spread over the whole width of the die and missed
+the cycle by 263 ps (run ``place-1``).
+
+Each bank's load registers, insert queue, snoop and fault flops are held in a
+box 4 um wide on the channel's centre line. They stay next to the way SRAM
+pins that they drive, and the rest of the channel stays open to the compares
+and the SRAM input logic.
+
+The store-buffer entries lie in a strip 10.6 um wide against the halo of data
+copies 0 and 1, next to the load ports and the copies that they address, and
+the port registers and the search logic keep the rest of the west band. The
+pointers that commit and rollback move are held with the entries. Left beside
+the combiner, they drew the pulses' path across the die and back (run
+``place-5``).
+
+A channel of 20 um has 16 um of rows inside the halos, so its rows hold about
+16 x 86.4 = 1,382 um² of sites (1,376.4 um² on the site grid of ``place-9``).
+The floorplan check holds the cells placed in each channel to at most 70% of
+that (963 um²), which keeps 413 um² free for hold repair and the ECO. In
+``place-9`` the two channels were filled to 34.5% and 31.4%.
 
 Pins
 ~~~~
 
 Load port 0, ``fwd0`` and the store's valid, address and mask take the south
-half of the west edge, and the store data, ``st_ready``, ``fwd1`` and load port 1
-the north half. ``rst_n``, ``clk``,
-``ret_commit``, ``ret_rollback`` and the alias outputs sit in the middle of
-that edge, nearest the set state and the fault registers. The east edge carries
+half of the west edge, and the store data, ``st_ready``, ``fwd1`` and load
+port 1 the north half. ``rst_n``, ``clk``, ``ret_commit``, ``ret_rollback``
+and the alias outputs sit in the middle of that edge. The east edge carries
 the 612 line-write pins, with each mask bit beside its byte, at an average
 pitch of 0.20 um over M4 and M6. The 600 fill pins sit in bands 78 um wide
 (0.13 um pitch on M5 and M7), on the south edge for ``fill_in`` and the north
@@ -524,15 +599,15 @@ Power grid
      - 30%
 
 The M5 and M6 straps cross every macro and reach its M4 supply pins through the
-macro grid. M9 carries the supply pins. Signals use M1 to M7, and M8 and M9 carry
-only power. For the IR analysis the mesh is fed at a bump array of about
-40 um pitch, about five by three sites over the die. The static drop must stay
-within 3% of the supply on each rail, with 2.0 mW for each way SRAM and 1.5 mW
-for each data copy (estimates). The macros' Liberty views already hold about
-2.3 mW and 4.4 mW of clock and leakage power, so the power and IR runs are to
-read run-time copies of the two views with their power groups removed and their
-timing unchanged. Neither run has been made yet, and the copies are not built
-yet.
+macro grid. M9 carries the supply pins. Signals route on M2 to M7, and M8 and
+M9 carry only power. For the IR analysis the mesh is fed at a bump array of
+about 40 um pitch, about five by three sites over the die. The static drop must
+stay within 3% of the supply on each rail, with 2.0 mW for each way SRAM and
+1.5 mW for each data copy (estimates). The macros' Liberty views already hold
+about 2.3 mW and 4.4 mW of clock and leakage power, so the power and IR runs
+are to read run-time copies of the two views with their power groups removed
+and their timing unchanged. Neither run has been made yet, and the copies are
+not built yet.
 
 Clocking
 ~~~~~~~~
@@ -560,8 +635,8 @@ and the 5% derate.
    * - Load, store, reset and scan inputs to their first register
      - 650 ps
      - 1,250 − 560 − 40
-   * - ``ret_commit`` and ``ret_rollback`` to every entry, pointer and
-       set-state bit
+   * - ``ret_commit`` and ``ret_rollback`` to every store-buffer entry and
+       pointer, the insert queues, the readies and the ``cleared`` flops
      - 530 ps
      - 1,250 − 680 − 40
    * - Fill input to stage 1, including the stage-1 clock gate enable
@@ -595,9 +670,17 @@ and the 5% derate.
 The search is fixed to one cycle because its index addresses the data copy in
 the next cycle. The fold is one cycle because the eight ways and the queue
 compares meet in one flop for each bank. Commit and rollback must reach every
-entry and the 1,280 set-state flops in their arrival cycle, so each set sees
-the pulse through its enable and two common values. No partition is hardened,
-because any cut would lie across one of these paths.
+store-buffer entry and pointer in their arrival cycle, and the set state takes
+them a cycle later through each bank's ``cleared`` flop. No partition is
+hardened, because any cut would lie across one of these paths.
+
+Run ``place-9`` met every setup path at global placement, at the slow corner
+with ideal clocks, scan flops and clock gates. Its worst slack was +86.3 ps,
+from ``ret_rollback`` to the load-protect ready. The set state had +174.8 ps,
+the insert queues +90.3 ps and the store-buffer entries and pointers
++102.3 ps. The way SRAM inputs had more than +199 ps and the bank fault flops
++239.9 ps, both estimates. Hold was seen only with ideal clocks (−8.9 ps
+before repair), and the clock tree and routing were not run.
 
 Size
 ----
@@ -627,26 +710,47 @@ Size
 
    * - Figure
      - Value
-   * - Cells
-     - 45,736
-   * - Cell area
-     - 12,207.5 um²
+   * - Cells, macros included
+     - 42,884
+   * - Standard-cell area (LEF sizes)
+     - 5,825.9 um²
    * - Macro area (16 x 361.15 + 3 x 234.08)
-     - 6,480 um²
-   * - Standard-cell area
-     - 5,727.5 um²
+     - 6,480.7 um²
    * - Flops
-     - 7,083
-   * - Growth from the scan swap (7,083 x 0.0729)
-     - 516 um²
+     - 7,152
+   * - Clock gates
+     - 242
+   * - Growth from the scan swap (7,152 x 0.0729)
+     - 521.4 um²
    * - Cells with the estimated 6,000 clock-tree, hold and repair cells
-     - 51,736
+     - 48,884
 
-Five groups of the RTL hold 6,002 of the flops: the store-buffer entries
-(40 x 47), the set state (2 x 128 x 5 = 1,280), the combiner lines
+.. list-table:: Block as built, run ``place-9`` (``SB_ENTRIES`` = 38)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells after synthesis, macros included
+     - 42,159
+   * - Standard-cell area after synthesis (LEF sizes)
+     - 5,840.7 um²
+   * - Scan flops
+     - 7,435
+   * - Clock gates
+     - 244
+   * - Growth from the scan swap (7,435 x 0.0729)
+     - 542.0 um²
+   * - Cells after synthesis with the estimated 6,000 cells
+     - 48,159
+   * - Placed standard cells without taps, port and repair buffers included
+     - 46,041
+
+Five groups of the RTL hold 5,908 of the flops: the store-buffer entries
+(38 x 47 = 1,786), the set state (2 x 128 x 5 = 1,280), the combiner lines
 (2 x 617 = 1,234), the fill stages (2 x 600 = 1,200) and the insert queues
-(2 x 4 x 51 = 408). About 83 flops are on ``pclk``, so each of the eight ``clk``
-chains holds about 875 flops.
+(2 x 4 x 51 = 408). Each bank adds 96 flops of its own load registers and 96 of
+set selects. In ``place-9`` the 52 flops on ``pclk`` form chain 8, and the
+7,383 on ``clk`` fill chains 0 to 7 with 922 to 924 flops each.
 
 Store-buffer entries
 --------------------
@@ -656,8 +760,13 @@ region can hold that many stores to distinct doublewords, less the committed
 entries still waiting to drain, before ``st_ready`` holds the store port back.
 It sets the size most, because every entry adds 47 flops and a 37-bit compare in
 each of the three searches. It was planned at 40, with 32 to 44 accepted. The
-value is set after the first synthesis to the one whose cell count, with the
-6,000 clock-tree, hold and repair cells of the estimate, comes nearest 48,000.
+value is the one whose cell count after synthesis, with the 6,000 clock-tree,
+hold and repair cells of the estimate, comes nearest 48,000.
+
+One entry costs (42,884 − 39,458) / 8 = 428.25 cells, from runs ``synth-40``
+and ``synth-32``. On the line through both runs, 38 entries give
+39,458 + 6 x 428.25 + 6,000 = 48,028 cells, 37 give 47,599 and 39 give 48,456,
+so the block is built with ``SB_ENTRIES`` = 38.
 
 .. list-table::
    :header-rows: 1
@@ -666,12 +775,26 @@ value is set after the first synthesis to the one whose cell count, with the
      - Run
      - Cells after synthesis
      - With 6,000 added
+   * - 32
+     - ``synth-32``
+     - 39,458
+     - 45,458
+   * - 38
+     - line through ``synth-32`` and ``synth-40``
+     - 42,028
+     - 48,028
+   * - 38
+     - ``place-2``
+     - 41,837
+     - 47,837
+   * - 38
+     - ``place-9``, with the bank load registers and set selects
+     - 42,159
+     - 48,159
    * - 40
      - ``synth-40``
-     - 45,736
-     - 51,736
-
-The block is built with ``SB_ENTRIES`` = 40.
+     - 42,884
+     - 48,884
 
 Verification models
 -------------------
@@ -730,11 +853,14 @@ The pipeline model leaves out the following.
 * The load-protect view has one bank and one set of 5 ways (so that the insert
   queue of 4 can fill), with whole-doubleword records and no slots.
   ``alias_slot``, ``alias_overflow``, the fault pipeline and the counters are
-  not modelled.
+  not modelled. The set state is emptied at the end of the pulse's cycle, as
+  the ports see it, and the RTL's ``cleared`` flop, masked reads and
+  predecoded set selects are left to the bench.
 * Core reset is only in the message model. APB, the fill bus, the ECO byte
   check and scan are in neither.
 
 The message model assumes that retire sends commits at least five cycles apart,
-so that no load response arrives behind two commits.
+so that no load response arrives behind two commits. The integration notes
+give this as a rule for the core, and the testbench follows it.
 
 .. Model results end

@@ -152,7 +152,7 @@ module mob_sb #(
   assign tail_after_store = allocate ? next_pointer(tail_pointer) : tail_pointer;
 
   // Write the store into the tail entry even when it merges. The tail entry is free
-  // while a store is in stage 1, because sb_ready keeps one entry spare.
+  // while a store is in stage 1, because sb_ready admits a store only while an entry is free for it.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < SB_ENTRIES; entry++) begin
       if (store_go && tail_select[entry]) begin

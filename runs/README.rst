@@ -141,7 +141,7 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 7,122.4
      - 49,346
    * - ``place-9``
-     - working tree
+     - 6c3b2be
      - global placement
      - +86.3
      - 0
@@ -153,5 +153,6 @@ placement the placed standard cells without taps, with port and repair buffers.
 
 Runs on the working tree of commit 8d3bce8 (``synth-32`` to ``place-4``) carry
 the flow, constraint and RTL changes that their records describe. From
-``place-5`` on, the RTL is that of commit 9dd1a8c and the flow is uncommitted.
+``place-5`` on, the RTL is that of commit 9dd1a8c, and the flow of ``place-9``
+is committed as 6c3b2be.
 ``flow-checks`` records the flow's own checks on bad inputs.
