@@ -238,3 +238,14 @@ Each is fixed by a decision of the specification.
        committed stores and makes no store visible before an older committed
        store to another line. The pipeline model checks that lines leave in commit
        order.
+   * - M1
+     - Found by the pipeline model, not by reading. The store-buffer ready
+       assumed a store accepted in every cycle. After ``SB_ENTRIES`` - 1
+       stores and one idle store cycle, ``st_ready`` stayed low with an entry
+       free, and the region could neither fill nor commit.
+     - serious
+     - The ready counts the store accepted in the cycle only when there is
+       one, so a region can fill every entry.
+     - bench test=directed, subtest 'store buffer filled with idle cycles
+       between stores'. The pipeline model checks that the store port is
+       never held with a free entry.

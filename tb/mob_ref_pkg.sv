@@ -9,6 +9,9 @@ package mob_ref_pkg;
   localparam int ROLLBACK_REACH    = 3;
   localparam int SET_WAYS          = 8;
 
+  // Must match the SB_ENTRIES default of mob, which the bench cannot read
+  localparam int SB_ENTRIES        = 38;
+
   // Store-buffer entry in age order
   typedef struct packed {
     logic [36:0] dword;

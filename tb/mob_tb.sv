@@ -733,7 +733,10 @@ module mob_tb;
   int             last_protected_load;
   int             r6_outcomes[6];
   int             pair_held_cycles;
-  int             buffer_capacity;
+  bit             commit_request;
+  bit             store_ready_due;
+  bit             merged_store_last;
+  bit             store_ready_wrong;
 
   real            apb_start_time;
   real            apb_done_time;
@@ -796,6 +799,10 @@ module mob_tb;
     bit st_accept;
     bit line_accept;
     bit all_offered;
+    int used_before;
+    int merges_before;
+    int discarded;
+    int counted;
 
     model.begin_cycle(cycle, rst_n, $realtime - clk_period);
     model.test_name = subtest;
@@ -810,6 +817,13 @@ module mob_tb;
     if (model.armed && !model.rst_q && ld0_valid && st_valid && !ld0_ready && ld0_addr[39:3] == st_addr[39:3])
       pair_held_cycles++;
 
+    // check st_ready against the entry count of the previous cycle, once for each run of wrong cycles
+    if (model.armed && !model.rst_q && ld0_ready && ld1_ready && st_ready != store_ready_due) begin
+      if (!store_ready_wrong)
+        fail($sformatf("st_ready %0d, expected %0d from the entry count of the previous cycle", st_ready, store_ready_due));
+      store_ready_wrong = 1;
+    end else store_ready_wrong = 0;
+
     ld0_accept = ld0_valid && ld0_ready;
     ld1_accept = ld1_valid && ld1_ready;
     st_accept = st_valid && st_ready;
@@ -821,16 +835,37 @@ module mob_tb;
     if (check_reset_readies && model.armed && !model.rst_q && !rst_n && !(ld0_ready && ld1_ready))
       fail("a load ready fell in the cycle that rst_n went low, before rst_n was registered (R7)");
 
+    discarded = 0;
+    merges_before = model.merges;
     if (!model.rst_q) begin
+      used_before = model.used_entries();
       model.retire(ret_commit, ret_rollback);
+      discarded = used_before - model.used_entries();
       model.visibility();
       if (ld0_accept) model.load(0, ld0_addr, ld0_size, ld0_slot, ld0_protect, current.ld0.id);
       if (ld1_accept) model.load(1, ld1_addr, ld1_size, ld1_slot, ld1_protect, current.ld1.id);
+      merges_before = model.merges;
       if (st_accept) model.store(st_addr, st_mask, st_data, current.st.id);
       if (line_accept) model.line(l1_wr_addr, l1_wr_data, l1_wr_mask);
     end
     model.fill_step(fill_in_ctrl, {fill_in_ecc, fill_in_data}, fill_out_ctrl, {fill_out_ecc, fill_out_data});
     model.end_cycle(alias_fault, l1_wr_valid && !l1_wr_ready);
+
+    // check the buffer capacity at every store
+    if (model.armed && !model.rst_q && st_accept && model.used_entries() > SB_ENTRIES)
+      fail($sformatf("store accepted with %0d entries in use, more than the %0d of the buffer", model.used_entries(), SB_ENTRIES));
+
+    // Count entries as the store ready does. A merge, an empty store of this cycle and the entries of a
+    // rollback in this cycle still count, which the model's own entry list leaves out.
+    if (model.rst_q) begin
+      store_ready_due = 1;
+      merged_store_last = 0;
+    end else begin
+      counted = model.used_entries() + discarded + int'(merged_store_last) +
+                int'(st_accept && (st_mask == 0 || model.merges != merges_before));
+      store_ready_due = counted <= SB_ENTRIES - 1;
+      merged_store_last = st_accept && st_mask != 0 && model.merges != merges_before;
+    end
 
     // workload figures
     all_offered = ld0_valid && ld1_valid && st_valid;
@@ -917,7 +952,9 @@ fewest_entries_held = recent_entries;
     st_addr <= current.st.valid ? current.st.addr : 40'({$urandom, $urandom});
     st_data <= current.st.valid ? current.st.data : random64();
     st_mask <= current.st.valid ? current.st.mask : 8'($urandom);
-    ret_commit <= fresh && current.commit;
+    // a commit can also come while a held bundle waits
+    ret_commit <= (fresh && current.commit) || commit_request;
+    commit_request = 0;
     ret_rollback <= fresh && current.rollback;
 
     // L1 write port
@@ -1769,9 +1806,144 @@ fewest_entries_held = recent_entries;
     end
     $display("store port held with %0d entries in the buffer", model.used_entries());
     if (held < 10) fail("st_ready never fell with the L1 stopped");
-    else buffer_capacity = model.used_entries();
+    else if (model.used_entries() != SB_ENTRIES)
+      fail($sformatf("store port held with %0d entries in use, expected exactly %0d", model.used_entries(), SB_ENTRIES));
     l1_mode = L1_ALWAYS;
     settle();
+  endtask
+
+  // Wait for the queued stores, counting the cycles that the port held the last one and the others
+  task automatic wait_fill(logic [39:0] last, int limit, output int early_stalls, output int last_stalls);
+    int waited;
+    early_stalls = 0;
+    last_stalls = 0;
+    waited = 0;
+    while ((queue_in.size() > 0 || bundle_busy()) && waited < limit) begin
+      @(cycle_done);
+      waited++;
+      if (st_valid && !st_ready) begin
+        if (st_addr[39:3] == last[39:3]) last_stalls++;
+        else early_stalls++;
+      end
+    end
+  endtask
+
+  // Offer one store to a full buffer and count the cycles it is held, up to a limit
+  task automatic hold_store(store_op_t st, int limit, output int held);
+    queue_in.push_back(bundle('0, '0, st));
+    held = 0;
+    while (held < limit && (queue_in.size() > 0 || bundle_busy())) begin
+      @(cycle_done);
+      if (st_valid && !st_ready) held++;
+    end
+  endtask
+
+  task automatic wait_accepted(int limit, output int waited);
+    waited = 0;
+    while ((queue_in.size() > 0 || bundle_busy()) && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+  endtask
+
+  // A region must fill every entry even when the stores pause one short of full. The ready flag counts the
+  // store of the previous cycle, so a rule that assumed a store in every cycle would keep st_ready low here.
+  // Variant 0 pauses once with nothing committed. Variant 1 pauses at several points, with an older committed
+  // region that the stopped L1 keeps in the buffer.
+  task automatic sub_fill_with_gaps();
+    logic [39:0] dwords[$];
+    logic [63:0] values[$];
+    load_op_t    loads[$];
+    store_op_t   st;
+    int          early_stalls;
+    int          last_stalls;
+    int          held;
+    int          waited;
+    int          first_merges;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      begin_subtest(variant == 0 ? "store buffer filled with idle cycles between stores, one idle cycle, no commit"
+                                 : "store buffer filled with idle cycles between stores, several gaps, L1 stopped");
+      settle();
+      l1_mode = variant == 0 ? L1_ALWAYS : L1_NEVER;
+      dwords.delete();
+      values.delete();
+      loads.delete();
+
+      // queue the stores and their gaps, in variant 1 the first ten form a committed region
+      for (int i = 0; i < SB_ENTRIES; i++) begin
+        dwords.push_back(address(new_tag(), i % 128, i % 2));
+        values.push_back(random64());
+        if (i == SB_ENTRIES - 1) idle(variant == 0 ? 1 : 3);
+        script.push_back(bundle('0, '0, make_store(dwords[i], 8'hff, values[i])));
+        if (variant == 1) begin
+          case (i)
+            2: idle(2);
+            6, 14, SB_ENTRIES - 3: idle(1);
+            9: begin
+              idle(5);
+              script.push_back(retire_bundle(1, 0));
+            end
+            20: idle(4);
+            29: idle(2);
+            default: ;
+          endcase
+        end
+      end
+      foreach (script[i]) queue_in.push_back(script[i]);
+      script.delete();
+
+      // every store before the last goes straight in, the last within two cycles
+      wait_fill(dwords[SB_ENTRIES - 1], 4 * SB_ENTRIES, early_stalls, last_stalls);
+      if (early_stalls > 0) fail($sformatf("store port held for %0d cycles before the last store", early_stalls));
+      if (queue_in.size() > 0 || bundle_busy()) begin
+        fail($sformatf("store %0d held with an entry free, %0d entries in use and %0d of them gated",
+                       SB_ENTRIES, model.used_entries(), model.gated_entries()));
+        l1_mode = L1_ALWAYS;
+        if (variant == 0) commit_request = 1;
+        wait_accepted(200, waited);
+        settle();
+        continue;
+      end
+      if (last_stalls > 1) fail($sformatf("last store held for %0d cycles after the gap, expected at most 1", last_stalls));
+      if (model.used_entries() != SB_ENTRIES)
+        fail($sformatf("%0d entries in use after %0d stores to distinct doublewords", model.used_entries(), SB_ENTRIES));
+      $display("buffer filled: %0d entries in use, last store held %0d cycles", model.used_entries(), last_stalls);
+
+      if (variant == 0) begin
+        // a store to a new doubleword waits for the commit and the drain
+        dwords.push_back(address(new_tag(), SB_ENTRIES, 1));
+        values.push_back(random64());
+        hold_store(make_store(dwords[SB_ENTRIES], 8'hff, values[SB_ENTRIES]), 30, held);
+        if (held < 30) fail($sformatf("store to a new doubleword accepted into a full buffer after %0d cycles", held));
+        else commit_request = 1;
+      end else begin
+        // The interface counts a merging store as one in use, so a full buffer holds it like any other.
+        first_merges = model.merges;
+        st = make_store(dwords[20], 8'h0f, random64());
+        st.data = model.unique_store_data(st.addr, st.mask, st.data);
+        values[20] = merge_bytes(values[20], st.data, st.mask);
+        hold_store(st, 30, held);
+        if (held < 30) fail($sformatf("merging store accepted into a full buffer after %0d cycles", held));
+        l1_mode = L1_ALWAYS;
+      end
+      wait_accepted(100, waited);
+      if (queue_in.size() > 0 || bundle_busy()) fail("store still held 100 cycles after the buffer began to drain");
+      else $display("held store accepted %0d cycles after the drain began", waited);
+      if (variant == 1 && model.merges != first_merges + 1) fail("held store did not merge into its region's entry");
+
+      // read every doubleword back, then again after the drain
+      for (int pass = 0; pass < 2; pass++) begin
+        loads.delete();
+        foreach (dwords[i]) loads.push_back(make_load(dwords[i], 3, 0, 0));
+        for (int i = 0; i < loads.size(); i += 2)
+          script.push_back(bundle(loads[i], i + 1 < loads.size() ? loads[i + 1] : load_op_t'('0)));
+        play();
+        foreach (loads[i]) expect_loaded(pass == 0 ? "doubleword of the filled buffer" : "doubleword after the drain",
+                                         loads[i], values[i]);
+        settle();
+      end
+    end
   endtask
 
   // Every set in groups of eight: ways filled in order, the highest way hit, overflow bits by set. The stores of
@@ -2255,7 +2427,7 @@ fewest_entries_held = recent_entries;
     logic [39:0] base;
     int          total;
 
-    total = buffer_capacity - 5;
+    total = SB_ENTRIES - 5;
     for (int round = 0; round < 6; round++) begin
       begin_subtest($sformatf("line write of %0d entries released across the end of the buffer, round %0d", total, round));
       settle();
@@ -2331,6 +2503,7 @@ fewest_entries_held = recent_entries;
     sub_overflow();
     sub_mask_zero();
     sub_buffer_full();
+    sub_fill_with_gaps();
     sub_pending_other_set();
     sub_queued_other_sets();
     sub_queue_pressure();
@@ -2899,7 +3072,10 @@ fewest_entries_held = recent_entries;
     last_protected_load = -100;
     foreach (r6_outcomes[i]) r6_outcomes[i] = 0;
     pair_held_cycles = 0;
-    buffer_capacity = 32;
+    commit_request = 0;
+    store_ready_due = 1;
+    merged_store_last = 0;
+    store_ready_wrong = 0;
     apb_start_time = 0.0;
     apb_done_time = 0.0;
     rst_n = 0;
