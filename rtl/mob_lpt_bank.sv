@@ -158,8 +158,8 @@ module mob_lpt_bank (
   // Predecode the set indexes of both load ports and the store as they are accepted
   // A set is then selected by one AND of a high and a low line beside the set state. Decoded from the binary
   // index, the select lines took 460 ps of the cycle.
-  for (genvar port = 0; port < 2; port++) begin : gen_load_decode
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
       if (ld_take[port]) begin
         set_high[port] <= 8'(1) << ld_set_in[port][6:4];
         set_low[port] <= 16'(1) << ld_set_in[port][3:0];
@@ -177,21 +177,20 @@ module mob_lpt_bank (
   // Keep a copy of the high lines that is empty in the cycle after a clear
   // The reads then see the state empty without a clear term on their 384 select lines, whose fan-out from the
   // clear flop took 500 ps of the cycle.
-  for (genvar port = 0; port < 2; port++) begin : gen_load_read_high
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
       read_high[port] <= (ld_take[port] ? 8'(1) << ld_set_in[port][6:4] : set_high[port]) & {8{~(rst | clear)}};
     end
-  end
-
-  always_ff @(posedge clk) begin
     read_high[2] <= (st_take ? 8'(1) << st_set_in[6:4] : set_high[2]) & {8{~(rst | clear)}};
   end
 
   // Select the sets of both load ports and the store
-  for (genvar reader = 0; reader < 3; reader++) begin : gen_select
-    for (genvar index = 0; index < SETS; index++) begin : gen_set
-      assign set_select[reader][index] = set_high[reader][index / 16] & set_low[reader][index % 16];
-      assign read_select[reader][index] = read_high[reader][index / 16] & set_low[reader][index % 16];
+  always_comb begin
+    for (int reader = 0; reader < 3; reader++) begin
+      for (int index = 0; index < SETS; index++) begin
+        set_select[reader][index] = set_high[reader][index / 16] & set_low[reader][index % 16];
+        read_select[reader][index] = read_high[reader][index / 16] & set_low[reader][index % 16];
+      end
     end
   end
 

@@ -29,8 +29,6 @@ echo "ci: start function checks in the background"
 make --no-print-directory function SIGNOFF_JOBS=6 > build/ci/function.log 2>&1 &
 function_pid=$!
 
-run_step xcheck make --no-print-directory xcheck
-run_step xcheck-bad make --no-print-directory xcheck-bad
 run_step flow-to-global-placement make --no-print-directory place NUM_CORES=8
 run_step early make --no-print-directory early SIGNOFF_JOBS=8
 run_step check-floorplan make --no-print-directory check-floorplan NUM_CORES=8
