@@ -29,8 +29,8 @@ The design is **not signed off**. The RTL is complete at full size and passes
 its testbench and mutants, and the flow reaches global placement with setup
 met at the slow corner. The clock tree, routing, GDS and the full `signoff`
 run have not been completed, so every layout, power and sign-off figure below
-is still open. The figures come from commit 616861c and earlier, as each row
-names.
+is still open. The figures come from the commits that each row names, up to 29a1f6c;
+the RTL at 6685315 is that of `place-9`.
 
 ## Targets and measured results
 
@@ -64,9 +64,9 @@ Closed:
   fails (`make model-bad`).
 - Placed setup timing at SS, with scan flops, clock gates, OCV and uncertainty
   in, on the designed floorplan (`place-9`).
-- CI: `signoff run --only lock,design,bench,mutants`, the four-state reset
-  check, the flow to global placement with its own stops, `signoff --early` on
-  the placed database, and the floorplan check with its failing case.
+- CI: `signoff run --only lock,design,bench,mutants`, the flow to global
+  placement with its own stops, `signoff --early` on the placed database, and
+  the floorplan check with its failing case.
 
 Open:
 
@@ -81,6 +81,12 @@ Open:
   the data checks still run, but the workload does not model the rerun.
 - The pipeline model leaves out the full-size pointer arithmetic and the drain
   rate (see the specification, Model results).
+- The four-state reset check (`make xcheck`) does not run on the current RTL:
+  Icarus rejects the loop-indexed writes of the set-index predecode in
+  `mob_lpt_bank` ("Array index expressions must be constant here"). A
+  generate-loop form that Icarus reads passed the check, but synthesized 186
+  more cells and global placement diverged on it (GPL-0305), so the placed RTL
+  was kept and the check is out of CI until the two agree.
 - Port-register skew and clock insertion are left to `signoff`'s `clocks`
   check, which measures them once a tree exists.
 - The ECO revision `mob_eco` is not started.
