@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 include mk/flow.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/route.mk
 
 .PHONY: help bench mutants function early ci signoff
 
@@ -18,6 +19,7 @@ help:
 	@echo "make function    bench with mutants"
 	@echo "make place       synthesis, floorplan and global placement"
 	@echo "make early       sign-off constraint and tap checks on the placed database"
+	@echo "make cts, route, final, eco, views   clock tree, routing, GDS, ECO and hand-off views (not yet run to the end)"
 	@echo "make model       Murphi models of the protocol and the pipeline (outside CI)"
 	@echo "make model-bad   the models' broken copies, which must fail"
 

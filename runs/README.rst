@@ -150,9 +150,21 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 
      - 6,767.5
      - 46,041
+   * - ``route-1``
+     - placement of ``place-1``
+     - clock tree, global route stopped
+     - −207 (after the tree)
+     - 
+     - −44.1
+     - not reached
+     - 
+     - 
+     - 
 
 Runs on the working tree of commit 8d3bce8 (``synth-32`` to ``place-4``) carry
 the flow, constraint and RTL changes that their records describe. From
 ``place-5`` on, the RTL is that of commit 9dd1a8c, and the flow of ``place-9``
 is committed as 6c3b2be.
-``flow-checks`` records the flow's own checks on bad inputs.
+``flow-checks`` records the flow's own checks on bad inputs. ``route-1`` tried
+the clock tree and global routing on the placement of ``place-1`` and is
+recorded for the behaviour of its scripts only.

@@ -1,0 +1,129 @@
+# Incremental repair of the routed mob
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(MOB_FLOW)/plan.tcl
+source $::env(MOB_FLOW)/cts_hold.tcl
+
+# Load the routed database with its extracted parasitics at each corner
+set source $::env(MOB_ECO_SOURCE)
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source/6_final.odb
+read_sdc $source/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+set block [ord::get_db_block]
+
+proc mob_report_corners {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO %s: %-5s setup %8.1f ps (total %10.1f)  hold %8.1f ps (total %10.1f)" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Placement and pins of every instance, to find what the repair touched
+proc mob_snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $state
+}
+
+mob_report_corners before
+
+# Repair on the global routes
+remove_fillers
+set before [mob_snapshot]
+global_route -start_incremental
+repair_design -verbose
+repair_timing_helper
+mob_mend_hold_rounds $::env(MOB_HOLD_CELL) $::env(MOB_HOLD_MEND_MARGIN) 3 {}
+
+# Legalize only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  lassign [dict get $before $name] master location
+  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or moved
+set touched [dict create]
+set after [mob_snapshot]
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  foreach net [lindex $state 2] {
+    if {$net ne ""} {
+      dict set touched $net 1
+    }
+  }
+  if {[dict exists $before $name]} {
+    foreach net [lindex [dict get $before $name] 2] {
+      if {$net ne ""} {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO: [expr {[dict size $after] - [dict size $before]}] instances added, $rerouted nets rerouted"
+global_route -end_incremental
+
+# Route the changes and repair the markers left over
+# A routed block can stop with DRT-1231 (a pin without an access point) on nets that were not touched. Their wires
+# are then taken off too, and routing runs once more.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  foreach word [regexp -all -inline {[^\s'"]+} $message] {
+    set net [$block findNet $word]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "ECO: took the wires off $word after DRT-1231"
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "ECO written to $::env(RESULTS_DIR)/6_1_fill.odb"

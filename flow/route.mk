@@ -1,0 +1,52 @@
+# Clock tree, routing and finishing settings of mob
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The tree hangs below a root buffer at the die centre, with the SRAM clock pins joined to it afterwards.
+# The root buffer's cell must not be among the tree's buffers, or the tree builder leaves its net alone.
+export PRE_CTS_TCL = $(MOB_FLOW)/cts_pre.tcl
+export MOB_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
+export MOB_CLOCK_LAYER = M5
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Gated branch balancing after the tree: delay cell and the gap left alone
+export MOB_BALANCE_CELL = BUFx2_ASAP7_75t_L
+export MOB_BALANCE_TOLERANCE = 15
+
+# Timing repair after the tree
+# The tree step repairs nothing itself: its hook reads the constraints again first, so that port budgets
+# follow the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MOB_FLOW)/cts_post.tcl
+
+# Setup repair works on the worst 5% of the failing endpoints. With thousands failing by up to 200 ps, a full
+# pass takes hours a stage and mostly moves the total.
+export TNS_END_PERCENT = 5
+
+# Global route
+# Timing is repaired after the tree and again on the routed database with extracted parasitics (flow/eco.tcl),
+# so the global route's own repair pass, which took as long as the tree's, is skipped.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(MOB_FLOW)/grt_pre.tcl
+export MOB_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.2 M5 0.15 M6 0.1 M7 0.1
+export POST_GLOBAL_ROUTE_TCL = $(MOB_FLOW)/grt_post.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export MOB_ANTENNA_MARGIN = 30
+
+# Incremental repair of the routed database
+# Pins that repair_timing leaves with a hold violation get a buffer chain of their own, up to this slack.
+export MOB_HOLD_CELL = BUFx2_ASAP7_75t_L
+export MOB_HOLD_MEND_MARGIN = 5
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(MOB_FLOW)/route_post.tcl
+
+# Fill cells
+# Decap cells are left out, since placed after routing they can break spacing to the wires. The platform
+# appends its decap cells to any list, so the list is an override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(MOB_FLOW)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(MOB_FLOW)/final_post.tcl
