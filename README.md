@@ -72,6 +72,10 @@ Open:
 
 - Clock tree, routing, GDS, the hand-off views and the full `signoff run`
   in both modes. Hold, IR drop, DRC, LVS and antennas are therefore not known.
+  The stages exist (`make cts`, `route`, `final`, `eco`, `views`) and were
+  tried once, up to global routing, on the old placement of `place-1`
+  (`route-1`): the balanced tree held gated and free registers within about
+  20 ps, and hold repair stopped at -44 ps on an unbuffered scan input.
 - Coverage has not been measured, and RTL freeze is not declared.
 - One mutant survives (the load ports are allowed back one cycle early in the
   insert-queue ready); the queue never overflows either way, so no port-level
