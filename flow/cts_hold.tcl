@@ -10,10 +10,10 @@ proc mob_pin_slack {pin side corner} {
 }
 
 # Insert a chain of buffers before every pin that repair_timing left with a hold violation
-# repair_timing backs out a hold buffer that raises its driver's slew, so a scan input driven straight from its
-# neighbour's output can stay unrepaired through every pass. Each such pin gets a chain of its own, as long as
-# the worse of the two corners needs and its setup slack at the slow corner allows. A refresh command other than
-# the placement estimate can be given, such as none on a database annotated from extracted parasitics.
+# repair_timing can leave a scan input that hangs straight on its neighbour's output or on a scan port failing
+# through every pass. Each pin still failing gets a chain of its own, as long as the worse of the two corners
+# needs and its setup slack at the slow corner allows. A refresh command other than the placement estimate can be
+# given, such as none on a database annotated from extracted parasitics.
 proc mob_mend_hold {cell margin {refresh {estimate_parasitics -placement}}} {
   set needs [dict create]
   foreach corner {slow fast} {

@@ -119,6 +119,11 @@ if {[catch {detailed_route {*}$route_args} message]} {
   detailed_route {*}$route_args
 }
 
+set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set markers [llength [regexp -all -inline -line {^violation type:} [read $report]]]
+close $report
+puts "ECO: detailed route left $markers markers"
+
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
 global_connect

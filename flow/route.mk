@@ -2,6 +2,9 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# Detailed placement
+export PRE_DETAIL_PLACE_TCL = $(MOB_FLOW)/dplace_pre.tcl
+
 # Clock tree
 # The tree hangs below a root buffer at the die centre, with the SRAM clock pins joined to it afterwards.
 # The root buffer's cell must not be among the tree's buffers, or the tree builder leaves its net alone.
@@ -29,7 +32,8 @@ export TNS_END_PERCENT = 5
 # so the global route's own repair pass, which took as long as the tree's, is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(MOB_FLOW)/grt_pre.tcl
-export MOB_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.2 M5 0.15 M6 0.1 M7 0.1
+export MOB_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.2 M5 0.1 M6 0 M7 0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(MOB_FLOW)/grt_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export MOB_ANTENNA_MARGIN = 30
@@ -40,6 +44,9 @@ export MOB_HOLD_CELL = BUFx2_ASAP7_75t_L
 export MOB_HOLD_MEND_MARGIN = 5
 
 # Detailed route
+# Iteration 0 of a first pass left near 30,000 markers after 50 minutes at six threads, so the router stops
+# after 24 iterations and what it leaves is counted and listed, not waited out.
+export DETAILED_ROUTE_END_ITERATION = 24
 export POST_DETAIL_ROUTE_TCL = $(MOB_FLOW)/route_post.tcl
 
 # Fill cells

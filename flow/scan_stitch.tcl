@@ -83,7 +83,21 @@ proc mob_input_net {name} {
       return [$output getNet]
     }
   }
-  return $net
+
+  # Buffer a scan input that nothing loads yet, at its pin
+  # Without it the chain's first SI hangs on the port net, which hold repair leaves alone.
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer_[regsub -all {\D} $name {}]"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set inside [odb::dbNet_create $block "[regsub -all {\W} $name {_}]buffered"]
+  [$buffer findITerm Y] connect $inside
+  return $inside
 }
 
 # Drive an output port from a net through a buffer, in place of its tie cell

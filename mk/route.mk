@@ -7,8 +7,10 @@ ROUTE_ECO_RESULTS := $(FLOW_WORK)/results/asap7/mob/$(ROUTE_ECO_VARIANT)
 ROUTE_ECO_LOGS := $(FLOW_WORK)/logs/asap7/mob/$(ROUTE_ECO_VARIANT)
 ROUTE_VIEWS := $(FLOW_WORK)/views
 
-# Run whose placed database this run starts from; another run's is copied in and never rebuilt from here
+# Run whose placed database this run starts from; another run's is copied in and never rebuilt from here.
+# PLACE_KEEP=1 keeps the copy taken before, even when that run has placed again since.
 PLACE_RUN ?= $(FLOW_RUN)
+PLACE_KEEP ?=
 PLACE_WORK := $(abspath build/flow/$(PLACE_RUN))
 PLACE_RESULTS := $(PLACE_WORK)/results/asap7/mob/$(FLOW_VARIANT)
 
@@ -38,6 +40,7 @@ ROUTE_ECO_VARS = $(ROUTE_COMMON_VARS) HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FILL_
 route_settings = mkdir -p $(FLOW_STAMPS) && \
   $(ROUTE_ORFS) $(addprefix print-,$(2)) > $(FLOW_STAMPS)/$(1).settings
 
+ROUTE_DPLACE_SCRIPTS = flow/dplace_pre.tcl
 ROUTE_CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/plan.tcl flow/query.tcl constraints/func.sdc
 ROUTE_GRT_SCRIPTS = flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_DRT_SCRIPTS = flow/route_post.tcl
@@ -57,7 +60,10 @@ else
 ROUTE_PLACED := $(FLOW_STAMPS)/import
 route-import:
 	@mkdir -p $(FLOW_STAMPS) $(FLOW_RESULTS)
-	@if [ ! -f $(PLACE_WORK)/stamps/place ]; then \
+	@if [ -n "$(PLACE_KEEP)" ] && [ -f $(FLOW_STAMPS)/import ]; then \
+	  echo "flow: PLACE_KEEP is set, so the placed database copied before stays"; exit 0; \
+	fi; \
+	if [ ! -f $(PLACE_WORK)/stamps/place ]; then \
 	  if [ -f $(FLOW_STAMPS)/import ]; then \
 	    echo "flow: run $(PLACE_RUN) has no placed database now, so the copy taken before stays"; exit 0; \
 	  fi; \
@@ -78,7 +84,7 @@ endif
 # The tree step reports the same figures, so this step's own metrics are skipped.
 dplace: route-import
 	@$(call route_settings,dplace,$(ROUTE_DPLACE_VARS))
-	$(call flow_stage,dplace,$(ROUTE_PLACED) $(FLOW_STAMPS)/dplace.settings,\
+	$(call flow_stage,dplace,$(ROUTE_PLACED) $(FLOW_STAMPS)/dplace.settings $(ROUTE_DPLACE_SCRIPTS),\
 	  $(ROUTE_ORFS) SKIP_REPORT_METRICS=1 do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
 	  $(FLOW_RESULTS)/3_place.odb,$(FLOW_LOGS)/3_[45]_*.log)
 
