@@ -14,9 +14,10 @@ include mk/route.mk
 .PHONY: help bench mutants function early ci signoff
 
 help:
+	@echo "make signoff     rebuild to GDS and views, full sign-off in both modes, scan shift, Vt share and four-state checks"
 	@echo "make ci          checks run at every landing (function, flow to global placement, early, floorplan)"
 	@echo "make bench       sign-off lock, design and bench checks on the RTL"
-	@echo "make function    bench with mutants"
+	@echo "make function    bench with coverage and mutants"
 	@echo "make place       synthesis, floorplan and global placement"
 	@echo "make early       sign-off constraint and tap checks on the placed database"
 	@echo "make cts, route, final, eco, views   clock tree, routing, GDS, ECO and hand-off views (not yet run to the end)"
@@ -24,16 +25,31 @@ help:
 	@echo "make model-bad   the models' broken copies, which must fail"
 
 # run the bench on the RTL
-bench:
+bench: macro-libs
 	$(SIGNOFF) run signoff/mob.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
-# run the bench with mutants
-function:
-	$(SIGNOFF) run signoff/mob.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+# run the bench with coverage and mutants
+function: macro-libs
+	$(SIGNOFF) run signoff/mob.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # judge constraints and taps on the placed database
-early: $(PLACED_ODB)
+early: $(PLACED_ODB) macro-libs
 	$(SIGNOFF) run signoff/mob.toml -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
 ci:
 	bash scripts/ci.sh
+
+# Full sign-off: rebuild to the hand-off views, run every check of the sign-off command in both modes, then the
+# project's own checks on the final database. Every step runs even after a failure, and the target fails at the end.
+SIGNOFF_OUT ?= build/signoff/mob
+FINAL_ODB = $(ROUTE_ECO_RESULTS)/6_final.odb
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory views macro-libs || exit 1; \
+	$(SIGNOFF) run signoff/mob.toml -j $(SIGNOFF_JOBS) -D place=$(PLACE_RUN) -D run=$(FLOW_RUN) \
+	  -D variant=$(ROUTE_ECO_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory scan-shift CHECKS_PLACED_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory vt-share VT_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	echo "signoff: make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes, status $$status"; \
+	exit $$status

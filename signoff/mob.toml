@@ -1,11 +1,17 @@
-include = "signoff/mob.limits.toml"
+include = ["signoff/mob.limits.toml", "signoff/mob_bumps.toml"]
 design = "design.json"
 patience = 4
 
+# Flow run and variant that hold the layout; the synthesized netlist comes from the run that placed it
+[vars]
+place = "base"
+run = "base"
+variant = "base_eco"
+
 [files]
-synth = "build/flow/base/results/asap7/mob/base/1_synth.v"
-odb = "build/flow/base/results/asap7/mob/base/6_final.odb"
-gds = "build/flow/base/results/asap7/mob/base/6_final.gds"
+synth = "build/flow/$place/results/asap7/mob/base/1_synth.v"
+odb = "build/flow/$run/results/asap7/mob/$variant/6_final.odb"
+gds = "build/flow/$run/results/asap7/mob/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,13 +21,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Macro views without their own power groups
+# The specified macro power is added to the Liberty's, which already holds clock and leakage power, so the
+# copies from make macro-libs keep the timing and drop the power. They exist only in the build folder.
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+lib = "build/flow/macro_libs/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+lib = "build/flow/macro_libs/fakeregfile_64x64.lib"
 
 # Scan chains are stitched after global placement
 [[inserted]]
