@@ -6,12 +6,13 @@ CHECKS_PLACED_ODB = $(or $(PLACED_ODB),build/flow/base/results/asap7/mob/base/3_
 
 # Empty: write the netlist from the placed database
 SCAN_NETLIST ?=
+XCHECK_NETLIST ?=
 VT_ODB ?= $(CHECKS_PLACED_ODB)
 VT_LIMIT_PCT ?= 25
 
 CHECKS_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 
-CHECKS_XCHECK = bash scripts/xcheck.sh
+CHECKS_XCHECK = bash scripts/xcheck.sh $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST),--odb $(CHECKS_PLACED_ODB))
 CHECKS_SCAN_SHIFT = bash scripts/scan_shift.sh $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--odb $(CHECKS_PLACED_ODB))
 CHECKS_VT_SHARE = VT_ODB=$(VT_ODB) VT_LIMIT_PCT=$(VT_LIMIT_PCT) $(CHECKS_OPENROAD) scripts/vt_share.tcl
 
@@ -35,12 +36,13 @@ checks: xcheck scan-shift vt-share
 
 checks-bad: xcheck-bad scan-shift-bad vt-share-bad
 
-# Four-state simulation of the RTL after reset
+# Four-state simulation of the netlist after reset
 xcheck:
 	$(CHECKS_XCHECK) --out $(CHECKS_WORK)/xcheck
 
 xcheck-bad:
-	$(call checks_bad,xcheck,$(CHECKS_XCHECK) --out $(CHECKS_WORK)/xcheck_bad --patch tests/cases/xcheck_bad)
+	$(call checks_bad,xcheck,$(CHECKS_XCHECK) --out $(CHECKS_WORK)/xcheck_bad \
+	  --edit tests/cases/xcheck_bad/cut_reset.awk)
 
 # Scan shift through every chain of the netlist
 scan-shift:

@@ -33,6 +33,12 @@ run_step flow-to-global-placement make --no-print-directory place NUM_CORES=8
 run_step early make --no-print-directory early SIGNOFF_JOBS=8
 run_step check-floorplan make --no-print-directory check-floorplan NUM_CORES=8
 run_step check-floorplan-bad make --no-print-directory check-floorplan-bad NUM_CORES=8
+run_step scan-shift make --no-print-directory scan-shift
+run_step scan-shift-bad make --no-print-directory scan-shift-bad
+run_step vt-share make --no-print-directory vt-share
+run_step vt-share-bad make --no-print-directory vt-share-bad
+run_step xcheck make --no-print-directory xcheck
+run_step xcheck-bad make --no-print-directory xcheck-bad
 
 echo "ci: waiting for the function checks"
 if wait "$function_pid"; then

@@ -1,4 +1,4 @@
-// Four-state check of the control outputs after reset
+// Four-state reset check of the placed netlist
 `timescale 1ps/1ps
 
 module mob_xcheck_tb;
@@ -6,6 +6,7 @@ module mob_xcheck_tb;
   localparam int CLK_HALF_PS = 625;
   localparam int PCLK_HALF_PS = 5000;
   localparam int READY_LIMIT = 200;
+  localparam int IDLE_CYCLES = 64;
   localparam int FINISH_LIMIT_PS = 20_000_000;
 
   localparam logic [11:0] CTRL_ADDRESS = 12'h000;
@@ -159,7 +160,8 @@ module mob_xcheck_tb;
   int fill_seen = 0;
   int pready_seen = 0;
   int pslverr_seen = 0;
-  int stale_reads = 0;
+  int unknown_reads = 0;
+  int unknown_before_reset = 0;
 
   // Report one output that is X or Z
   task automatic check_bit(input string name, input logic value, input string edge_name);
@@ -183,6 +185,27 @@ module mob_xcheck_tb;
     check_bit("alias_overflow", alias_overflow, edge_name);
     check_bit("l1_wr_valid", l1_wr_valid, edge_name);
     check_bit("fill_out_ctrl[0]", fill_out_ctrl[0], edge_name);
+  endtask
+
+  // Count the control outputs that are unknown before any flop is clocked
+  task automatic count_unknown(input logic value);
+    if ($isunknown(value)) unknown_before_reset++;
+  endtask
+
+  task automatic count_unknown_outputs();
+    count_unknown(ld0_ready);
+    count_unknown(ld1_ready);
+    count_unknown(st_ready);
+    count_unknown(fwd0_valid);
+    count_unknown(fwd1_valid);
+    count_unknown(fwd0_replay);
+    count_unknown(fwd1_replay);
+    count_unknown(alias_fault);
+    count_unknown(alias_overflow);
+    count_unknown(l1_wr_valid);
+    count_unknown(fill_out_ctrl[0]);
+    count_unknown(pready);
+    count_unknown(pslverr);
   endtask
 
   task automatic check_apb(input string edge_name);
@@ -212,10 +235,18 @@ module mob_xcheck_tb;
     end
   end
 
-  // Count store snoops that read unknown words from the way SRAMs
+  // Count reads of way 0 in each bank that return an unknown word
+  // The probe names the macro instances of the netlist, so a renamed instance fails the compile.
+  logic [1:0] way_read = '0;
+
   always @(posedge clk) begin
-    if (dut.u_lpt.bank[0].u_bank.snoop_valid === 1'b1 && $isunknown(dut.u_lpt.bank[0].u_bank.way_tag)) stale_reads++;
-    if (dut.u_lpt.bank[1].u_bank.snoop_valid === 1'b1 && $isunknown(dut.u_lpt.bank[1].u_bank.way_tag)) stale_reads++;
+    way_read[0] <= dut.\u_lpt.bank[0].u_bank.way[0].u_ram.u_macro .ce_in === 1'b1;
+    way_read[1] <= dut.\u_lpt.bank[1].u_bank.way[0].u_ram.u_macro .ce_in === 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (way_read[0] && $isunknown(dut.\u_lpt.bank[0].u_bank.way[0].u_ram.u_macro .rd_out)) unknown_reads++;
+    if (way_read[1] && $isunknown(dut.\u_lpt.bank[1].u_bank.way[0].u_ram.u_macro .rd_out)) unknown_reads++;
   end
 
   always @(posedge pclk) begin
@@ -451,10 +482,19 @@ module mob_xcheck_tb;
     fork
       begin
         #(FINISH_LIMIT_PS);
-        $display("xcheck: FAIL time limit of %0d ps reached", FINISH_LIMIT_PS);
+        $display("xcheck: ERROR time limit of %0d ps reached", FINISH_LIMIT_PS);
         $fatal(1, "xcheck: time limit");
       end
     join_none
+
+    // Require unknown outputs before the first edge, else the run is not four-state
+    #(CLK_HALF_PS - 25);
+    count_unknown_outputs();
+    $display("xcheck: %0d of 13 control outputs unknown before the first clock edge", unknown_before_reset);
+    if (unknown_before_reset == 0) begin
+      $display("xcheck: ERROR every control output is known before reset, so the flops do not start unknown");
+      $fatal(1, "xcheck: not four-state");
+    end
 
     // Apply both resets for a few cycles, and check from the third edge of each clock
     $display("xcheck: core and APB resets asserted");
@@ -473,6 +513,10 @@ module mob_xcheck_tb;
     @(negedge clk);
     rst_n = 1'b1;
     $display("xcheck: resets released at %0t ps", $time);
+
+    // Hold every port idle first
+    $display("xcheck: ports idle for %0d cycles", IDLE_CYCLES);
+    idle(IDLE_CYCLES);
 
     fork
       core_traffic();
@@ -513,8 +557,8 @@ module mob_xcheck_tb;
              ready_low_seen, fwd0_seen, fwd1_seen, replay_seen, fault_seen, overflow_seen);
     $display("xcheck: cycles seen with l1_wr_valid %0d, fill_out_ctrl[0] %0d, pready %0d, pslverr %0d",
              drain_seen, fill_seen, pready_seen, pslverr_seen);
-    $display("xcheck: store snoops that read unknown SRAM words %0d", stale_reads);
-    if (stale_reads == 0 || fwd0_seen == 0 || fwd1_seen == 0 || replay_seen == 0 || fault_seen == 0 || overflow_seen == 0
+    $display("xcheck: way SRAM reads that returned unknown words %0d", unknown_reads);
+    if (unknown_reads == 0 || fwd0_seen == 0 || fwd1_seen == 0 || replay_seen == 0 || fault_seen == 0 || overflow_seen == 0
         || drain_seen == 0 || fill_seen == 0 || pready_seen == 0 || pslverr_seen == 0 || ready_low_seen == 0) begin
       stimulus_errors++;
       $display("xcheck: FAIL the traffic did not reach every output");
