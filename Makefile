@@ -14,7 +14,7 @@ include mk/route.mk
 .PHONY: help bench mutants function early ci signoff
 
 help:
-	@echo "make signoff     rebuild to GDS and views, full sign-off in both modes, scan shift, Vt share and four-state checks"
+	@echo "make signoff     rebuild to GDS and views, full sign-off in both modes, scan shift, Vt share, four-state and no-path checks"
 	@echo "make ci          checks run at every landing (function, flow to global placement, early, floorplan)"
 	@echo "make bench       sign-off lock, design and bench checks on the RTL"
 	@echo "make function    bench with coverage and mutants"
@@ -51,5 +51,6 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift CHECKS_PLACED_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory vt-share VT_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory no-path NO_PATH_ODB=$(FINAL_ODB) || status=1; \
 	echo "signoff: make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes, status $$status"; \
 	exit $$status

@@ -9,11 +9,13 @@ SCAN_NETLIST ?=
 XCHECK_NETLIST ?=
 VT_ODB ?= $(CHECKS_PLACED_ODB)
 VT_LIMIT_PCT ?= 25
+NO_PATH_ODB ?= $(CHECKS_PLACED_ODB)
 
 CHECKS_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 
 CHECKS_XCHECK = bash scripts/xcheck.sh $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST),--odb $(CHECKS_PLACED_ODB))
 CHECKS_SCAN_SHIFT = bash scripts/scan_shift.sh $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--odb $(CHECKS_PLACED_ODB))
+CHECKS_NO_PATH = NO_PATH_ODB=$(NO_PATH_ODB) FLOW_HOME=$(FLOW_HOME) $(CHECKS_OPENROAD) scripts/no_path.tcl
 CHECKS_VT_SHARE = VT_ODB=$(VT_ODB) VT_LIMIT_PCT=$(VT_LIMIT_PCT) $(CHECKS_OPENROAD) scripts/vt_share.tcl
 
 # Run a check on its bad case, which must end in a finding: status 1 and a FAIL line
@@ -30,11 +32,11 @@ define checks_bad
 	fi
 endef
 
-.PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad vt-share vt-share-bad
+.PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad vt-share vt-share-bad no-path no-path-bad
 
-checks: xcheck scan-shift vt-share
+checks: xcheck scan-shift vt-share no-path
 
-checks-bad: xcheck-bad scan-shift-bad vt-share-bad
+checks-bad: xcheck-bad scan-shift-bad vt-share-bad no-path-bad
 
 # Four-state simulation of the netlist after reset
 xcheck:
@@ -59,3 +61,10 @@ vt-share:
 
 vt-share-bad:
 	$(call checks_bad,vt-share,VT_DAMAGE=tests/cases/vt_share_bad/damage.tcl $(CHECKS_VT_SHARE))
+
+# No path from the core reset to an output, nor from rollback to the alias fault
+no-path:
+	NO_PATH_PAIRS=tests/no_path/pairs.txt $(CHECKS_NO_PATH)
+
+no-path-bad:
+	$(call checks_bad,no-path,NO_PATH_PAIRS=tests/cases/no_path_bad/pairs.txt $(CHECKS_NO_PATH))

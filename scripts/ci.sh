@@ -39,6 +39,8 @@ run_step vt-share make --no-print-directory vt-share
 run_step vt-share-bad make --no-print-directory vt-share-bad
 run_step xcheck make --no-print-directory xcheck
 run_step xcheck-bad make --no-print-directory xcheck-bad
+run_step no-path make --no-print-directory no-path
+run_step no-path-bad make --no-print-directory no-path-bad
 
 echo "ci: waiting for the function checks"
 if wait "$function_pid"; then
