@@ -14,11 +14,18 @@ set copy [$block findInst [lindex [lsort -dictionary [lmap inst [$block getInsts
 $copy setPlacementStatus PLACED
 $copy setOrient R0
 
-# Open chain 3 at its first flop
-set net [[$block findBTerm "scan_in\[3\]"] getNet]
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
+# Open chain 3 at its first flop, behind the scan input's buffer
+set nets [list [[$block findBTerm "scan_in\[3\]"] getNet]]
+foreach iterm [[lindex $nets 0] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "A"} {
+    lappend nets [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+foreach net $nets {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+    }
   }
 }
 
