@@ -8,6 +8,7 @@ package mob_ref_pkg;
   localparam int RETIRE_GAP        = 5;
   localparam int ROLLBACK_REACH    = 3;
   localparam int SET_WAYS          = 8;
+  localparam int QUEUE_RECORDS     = 4;
 
   // Must match the SB_ENTRIES default of mob, which the bench cannot read
   localparam int SB_ENTRIES        = 38;
@@ -160,6 +161,16 @@ package mob_ref_pkg;
     int          overflow_now;
     int          overflow_next;
 
+    // insert queues, the way of each waiting record, oldest first
+    int          insert_queue[2][$];
+    int          taken_way[2][2];
+    bit          store_read[2];
+    int          arriving_way[2][2];
+    bit          arriving_store[2];
+    bit          queue_clear;
+    bit          lpt_ready;
+    int          held_before[2];
+
     // responses due
     fwd_expect_t   fwd_due0[$];
     fwd_expect_t   fwd_due1[$];
@@ -227,6 +238,16 @@ package mob_ref_pkg;
       bank_last_store[1] = -100;
       overflow_now = 0;
       overflow_next = 0;
+      for (int bank = 0; bank < 2; bank++) begin
+        insert_queue[bank].delete();
+        taken_way[bank] = '{-1, -1};
+        arriving_way[bank] = '{-1, -1};
+        store_read[bank] = 0;
+        arriving_store[bank] = 0;
+        held_before[bank] = 0;
+      end
+      queue_clear = 0;
+      lpt_ready = 1;
       count_enable = 1;
       alias_total = 0;
       overflow_total = 0;
@@ -415,6 +436,13 @@ package mob_ref_pkg;
         return;
       end
       if ((!ld0_ready || !ld1_ready) && st_ready) error("st_ready high while a load port is held");
+      if (ld0_ready !== lpt_ready || ld1_ready !== lpt_ready)
+        error($sformatf("ld0_ready %0d ld1_ready %0d, expected %0d with %0d and %0d records in the insert queues at the end of the cycle before",
+                        ld0_ready, ld1_ready, lpt_ready, held_before[0], held_before[1]));
+
+      // Continue from the readies on the port, so that an early or late edge is reported once
+      lpt_ready = ld0_ready;
+
       if (l1_waiting) begin
         if (!l1_valid) error("l1_wr_valid dropped before the L1 accepted the line");
         else if (l1_addr !== l1_offered.line || l1_mask !== l1_offered.mask ||
@@ -435,6 +463,7 @@ package mob_ref_pkg;
 
     // Commit and rollback, acting on everything accepted before this cycle
     function void retire(bit commit, bit rollback);
+      if (commit || rollback) queue_clear = 1;
       if (commit && rollback) begin
         illegal_retires++;
         note("commit and rollback in one cycle is illegal for retire; rollback wins (R11)");
@@ -564,6 +593,7 @@ package mob_ref_pkg;
         return;
       end
       record.way = fill_count[index];
+      taken_way[addr[3]][port] = fill_count[index];
       record.way_low = pair ? records[last].way : fill_count[index];
       records.push_back(record);
       fill_count[index] = fill_count[index] + 1;
@@ -585,6 +615,7 @@ package mob_ref_pkg;
       region_last_store = cycle;
       bank_last_store[addr[3]] = cycle;
       if (mask == 0) return;
+      store_read[addr[3]] = 1;
 
       // protection check
       foreach (records[i])
@@ -762,8 +793,42 @@ package mob_ref_pkg;
       end
     endfunction
 
+    // Insert queues at the end of the cycle, with the records of the loads accepted in the cycle before
+    function void insert_queue_step();
+      for (int bank = 0; bank < 2; bank++) begin
+        int head;
+
+        // drain the head unless a store reads the bank or a new record takes its way SRAM
+        head = insert_queue[bank].size() > 0 ? insert_queue[bank][0] : -1;
+        if (head >= 0 && !arriving_store[bank] && arriving_way[bank][0] != head && arriving_way[bank][1] != head)
+          void'(insert_queue[bank].pop_front());
+
+        // queue records behind a store to the bank, and port 1 behind port 0 in one way SRAM
+        if (arriving_way[bank][0] >= 0 && arriving_store[bank]) insert_queue[bank].push_back(arriving_way[bank][0]);
+        if (arriving_way[bank][1] >= 0 && (arriving_store[bank] || arriving_way[bank][1] == arriving_way[bank][0]))
+          insert_queue[bank].push_back(arriving_way[bank][1]);
+        if (armed && !rst_q && insert_queue[bank].size() > QUEUE_RECORDS)
+          error($sformatf("insert queue of bank %0d holds %0d records, more than its %0d entries", bank,
+                          insert_queue[bank].size(), QUEUE_RECORDS));
+
+        if (rst_q || queue_clear) insert_queue[bank].delete();
+        held_before[bank] = insert_queue[bank].size();
+        arriving_way[bank] = taken_way[bank];
+        arriving_store[bank] = store_read[bank];
+        taken_way[bank] = '{-1, -1};
+        store_read[bank] = 0;
+      end
+
+      // set the load readies of the next cycle
+      if (rst_q || queue_clear) lpt_ready = 1;
+      else if (lpt_ready) lpt_ready = held_before[0] == 0 && held_before[1] == 0;
+      else lpt_ready = held_before[0] <= QUEUE_RECORDS / 2 && held_before[1] <= QUEUE_RECORDS / 2;
+      queue_clear = 0;
+    endfunction
+
     // Cycle end: counters, then the synchronous reset
     function void end_cycle(bit alias_fault, bit drain_stall);
+      insert_queue_step();
       if (armed && !rst_q && count_enable) begin
         alias_total += alias_fault;
         overflow_total += overflow_now;

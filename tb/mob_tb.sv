@@ -2485,6 +2485,50 @@ fewest_entries_held = recent_entries;
     settle();
   endtask
 
+  // Load ports held while an insert queue holds three records, with the held loads still protected
+  task automatic sub_queue_three();
+    load_op_t  loads[6];
+    store_op_t stores[6];
+    int        accepted[3];
+
+    for (int bank = 0; bank < 2; bank++) begin
+      begin_subtest($sformatf("load ports held while the insert queue of bank %0d holds three records", bank));
+      settle(1);
+
+      // offer three bundles of two protected loads and a store, all to the bank
+      for (int i = 0; i < 6; i++) loads[i] = make_load(address(new_tag(), 70 + i, bank), 3, 1, 3'(i + 1));
+      for (int i = 0; i < 3; i++)
+        script.push_back(bundle(loads[2 * i], loads[2 * i + 1],
+                                make_store(address(new_tag(), 80 + i, bank), 8'hff, random64())));
+      play();
+      for (int i = 0; i < 3; i++) begin
+        if (!model.fwd_results.exists(loads[2 * i].id)) begin
+          fail($sformatf("no response for the loads of bundle %0d", i));
+          return;
+        end
+        accepted[i] = model.fwd_results[loads[2 * i].id].cycle - FWD_LATENCY;
+      end
+      $display("bundles accepted in cycles %0d, %0d and %0d", accepted[0], accepted[1], accepted[2]);
+
+      // Each bundle's records wait behind its store. With the first bundle in cycle a, the queue holds two records
+      // at the end of a+1, four at the end of a+2 and three at the end of a+3, so the readies are low in a+2 to a+4.
+      if (accepted[1] != accepted[0] + 1)
+        fail($sformatf("second bundle accepted %0d cycles after the first, expected 1", accepted[1] - accepted[0]));
+      if (accepted[2] != accepted[0] + 5)
+        fail($sformatf("third bundle accepted %0d cycles after the first, expected 5", accepted[2] - accepted[0]));
+
+      // check that every load left its record
+      for (int i = 0; i < 6; i++) begin
+        stores[i] = make_store(loads[i].addr, 8'h01 << i, random64());
+        script.push_back(bundle('0, '0, stores[i]));
+      end
+      play();
+      for (int i = 0; i < 6; i++)
+        expect_fault($sformatf("store to the record of load %0d", i), stores[i], 1, i + 1, 0);
+    end
+    settle(1);
+  endtask
+
   task automatic run_directed();
     report_progress = 0;
     l1_mode = L1_ALWAYS;
@@ -2517,6 +2561,7 @@ fewest_entries_held = recent_entries;
     sub_release_wrap();
     sub_long_line();
     sub_merge_every_entry();
+    sub_queue_three();
   endtask
 
   // Core reset in mid-traffic
