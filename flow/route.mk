@@ -44,9 +44,10 @@ export MOB_HOLD_CELL = BUFx2_ASAP7_75t_L
 export MOB_HOLD_MEND_MARGIN = 5
 
 # Detailed route
-# Iteration 0 of a first pass left near 30,000 markers after 50 minutes at six threads, so the router stops
-# after 24 iterations and what it leaves is counted and listed, not waited out.
-export DETAILED_ROUTE_END_ITERATION = 24
+# On the first full pass iteration 0 left 49,830 markers after 91 minutes at eight threads, and iteration 1 ran at
+# about 19 minutes for each tenth. The router stops after iteration 0 until the markers' cause is removed, and what
+# it leaves is counted and listed.
+export DETAILED_ROUTE_END_ITERATION = 1
 export POST_DETAIL_ROUTE_TCL = $(MOB_FLOW)/route_post.tcl
 
 # Fill cells

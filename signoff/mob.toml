@@ -7,10 +7,11 @@ patience = 4
 place = "base"
 run = "base"
 variant = "base_eco"
+stage = "6_final"
 
 [files]
 synth = "build/flow/$place/results/asap7/mob/base/1_synth.v"
-odb = "build/flow/$run/results/asap7/mob/$variant/6_final.odb"
+odb = "build/flow/$run/results/asap7/mob/$variant/$stage.odb"
 gds = "build/flow/$run/results/asap7/mob/$variant/6_final.gds"
 
 [[mode]]
@@ -62,3 +63,17 @@ reason = "the acknowledge level reaches pclk through the two-flop synchronizer i
 scheme = "qualified"
 from = ["response_rdata*", "response_error_reg"]
 reason = "written in clk when a request is served and held until the request falls, and sampled in pclk only once the synchronized acknowledge has risen"
+
+# Inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["pwdata[0]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]",
+  "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]",
+  "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+  "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "CTRL bit 1 is the only register bit that a write sets; the counters clear on any write, and bit 0 is reserved for the ECO revision"
+
+[[allow]]
+what = "unread_input"
+names = ["st_addr[0]", "st_addr[1]", "st_addr[2]"]
+reason = "a store names a doubleword by st_addr bits 39 to 3, and st_mask selects its bytes"
