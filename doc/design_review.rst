@@ -54,8 +54,9 @@ a layout or sign-off run that has not been made.
        test=random, subtest 'R2 stale records of the traffic's tags in every
        way word', which leaves a record in every way word before the random
        traffic. The pipeline model starts its load-protect view from stale way
-       words. The four-state run through the first store after reset is not
-       written yet.
+       words. ``make xcheck`` simulates the placed netlist in four states
+       through reset, idle cycles and traffic with stores, and no control
+       output is unknown (run ``place-10``).
    * - R3
      - A region holds at most 40 stores and retire leaves four store-free
        cycles before each commit, so a window of 2,000 cycles reaches at most
@@ -114,8 +115,8 @@ a layout or sign-off run that has not been made.
        ``rst_n`` low is discarded.
      - bench test=resets, subtests 'R7 core reset of N cycles in
        mid-traffic' for N of 1, 2, 3, 4, 5, 8, 13, 21 and 40, with a load, a store and a line
-       write offered around both reset edges. No timing path from ``rst_n`` to
-       an output, not run yet.
+       write offered around both reset edges. ``make no-path`` finds no path
+       from ``rst_n`` to any output on the placed database of ``place-10``.
    * - R8
      - A store accepted in c−4 has its fault on the port in c, when rollback
        arrives. Clearing it needs 680 + 560 + 40 ps of the 1,250 ps before
@@ -125,8 +126,9 @@ a layout or sign-off run that has not been made.
        fault in the pulse's own cycle stands, retire ignores it and
        ``ALIAS_COUNT`` counts it.
      - bench test=directed, subtests 'R8 rollback N cycles after a hitting
-       store' for N from 1 to 4. No timing path from ``ret_rollback`` to
-       ``alias_fault``, not run yet.
+       store' for N from 1 to 4. ``make no-path`` finds no path from
+       ``ret_rollback`` to ``alias_fault`` on the placed database of
+       ``place-10``.
    * - R9
      - A 14 um channel has about 864 um² of sites. The 640 set-state flops of a
        bank (233 um²), hold buffers at the SRAM inputs, the compares and the
@@ -137,17 +139,19 @@ a layout or sign-off run that has not been made.
        registered in n+1.
      - ``make check-floorplan`` in CI, checks 'bank 0 channel cell density'
        and 'bank 1 channel cell density' at most 70% after global placement.
-       Global-route overflow in the channels, not run yet.
+       Global route of ``route-2`` ends with no overflow on any layer, with
+       the upper layers' derating lowered.
    * - R10
      - Sign-off adds the specified macro power to the Liberty power, and the
        views already carry about 2.3 mW (128x64) and 4.4 mW (64x64), so the
        macros would count 86 mW instead of 36.5 mW.
      - serious
      - The power and IR runs read run-time copies of the two views with their
-       power groups removed and their timing unchanged. The copies are not
-       built yet.
-     - ``signoff run --only power,ir`` reporting 36.5 mW of macro power and a
-       drop of at most 3% on VDD and VSS, not run yet.
+       power groups removed and their timing unchanged (``make macro-libs``,
+       named under ``[[macro]]`` in the sign-off configuration).
+     - ``signoff`` power and ir checks on the routed database of
+       ``route-2``: both pass, with a drop of 1.78% on VDD and 1.67% on VSS
+       fed at the bumps.
    * - R11
      - With drain, commit and tail pointers at 0, 10 and 25, commit and
        rollback in one cycle gave commit 25 and tail 10.
@@ -164,8 +168,8 @@ a layout or sign-off run that has not been made.
      - The core is sized at 52%, and the budgets and size table are
        corrected.
      - ``make check-floorplan`` in CI, check 'utilization over the core at the
-       floorplan' at 52% within half a point. Cell count after routing, not
-       run yet.
+       floorplan' at 52% within half a point. Cell count after the tree and its
+       repair: 66,706 instances, of them 14,862 hold buffers (``route-2``).
 
 Second reading
 --------------

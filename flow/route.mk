@@ -28,9 +28,9 @@ export POST_CTS_TCL = $(MOB_FLOW)/cts_post.tcl
 export TNS_END_PERCENT = 5
 
 # Global route
-# Timing is repaired after the tree and again on the routed database with extracted parasitics (flow/eco.tcl),
-# so the global route's own repair pass, which took as long as the tree's, is skipped.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again on the global routes. The routed long nets of the load-protect banks are far slower than
+# their placement estimate, and the repair took setup at global route from -759.6 ps to -67.3 ps (route-4).
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(MOB_FLOW)/grt_pre.tcl
 export MOB_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.2 M5 0.1 M6 0 M7 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
@@ -46,14 +46,15 @@ export MOB_HOLD_MEND_MARGIN = 5
 # Detailed route
 # On the first full pass iteration 0 left 49,830 markers after 91 minutes at eight threads, and iteration 1 ran at
 # about 19 minutes for each tenth. The router stops after iteration 0 until the markers' cause is removed, and what
-# it leaves is counted and listed.
-export DETAILED_ROUTE_END_ITERATION = 1
+# it leaves is counted and listed. An end iteration of 1 still runs iteration 1.
+export DETAILED_ROUTE_END_ITERATION = 0
 export POST_DETAIL_ROUTE_TCL = $(MOB_FLOW)/route_post.tcl
 
 # Fill cells
 # Decap cells are left out, since placed after routing they can break spacing to the wires. The platform
-# appends its decap cells to any list, so the list is an override.
-override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# appends its decap cells to any list, so the list is an override. Each flavour in the design needs fillers of its
+# own, or filler placement stops on the SLVT rows (DPL-0050).
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(MOB_FLOW)/final_pre.tcl

@@ -5,7 +5,7 @@ Each run builds ``mob`` from this repository with ``make place NUM_CORES=8``,
 or ``make synth`` for a trial synthesis, and keeps its results in
 ``build/flow/``. A run is named after the furthest stage that it was meant to
 reach, and each one that decided something has its own record beside this
-file. ``place-9`` is the current placement.
+file. ``place-10`` is the current placement.
 
 .. image:: place-9.png
    :width: 800
@@ -22,7 +22,10 @@ uncertainty), ideal clocks and placement parasitics. Paths through the SRAM
 macros rest on their typical-only views, so those figures are estimates. Hold
 is the worst hold slack over the slow and fast corners with ideal clocks,
 before any hold repair. Overflow is the global placer's estimate of routing
-overflow as a share of its tiles. No run was routed, so there is no DRC count.
+overflow as a share of its tiles. For the runs past the clock tree, timing is
+taken at global route with the built tree, its repair and global-route
+parasitics, overflow is the global router's, and DRC is the detailed router's
+marker count. Their cells are all instances, taps and macros included.
 Area is the standard-cell area without taps and macros (the 19 macros add
 6,480.7 um²). Cells after synthesis is Yosys's count with the macros, and after
 placement the placed standard cells without taps, with port and repair buffers.
@@ -160,6 +163,46 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 
      - 
      - 
+   * - ``place-10``
+     - f3e0025
+     - global placement
+     - 
+     - 
+     - 
+     - 6.3%
+     - 
+     - 
+     - 46,050
+   * - ``route-2``
+     - placement of ``place-9``
+     - detailed route, iteration 0
+     - −459.2
+     - −264,863
+     - −235.4
+     - 0 (global route)
+     - 49,830 markers
+     - 
+     - 66,706 instances
+   * - ``route-3``
+     - f3e0025
+     - global route
+     - −759.6
+     - −540,892
+     - −208.8
+     - 0 (global route)
+     - 
+     - 
+     - 66,705 instances
+   * - ``route-4``
+     - working tree of 65c3526
+     - global route, repair
+     - −67.3
+     - −128,257
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs on the working tree of commit 8d3bce8 (``synth-32`` to ``place-4``) carry
 the flow, constraint and RTL changes that their records describe. From
@@ -167,4 +210,8 @@ the flow, constraint and RTL changes that their records describe. From
 is committed as 6c3b2be.
 ``flow-checks`` records the flow's own checks on bad inputs. ``route-1`` tried
 the clock tree and global routing on the placement of ``place-1`` and is
-recorded for the behaviour of its scripts only.
+recorded for the behaviour of its scripts only. ``route-2`` is the first full
+pass, from the placement of ``place-9`` up to detailed routing, and
+``route-3`` runs the repository's own flow from ``place-10`` to global route,
+and ``route-4`` repeats its global route with repair.
+The RTL is frozen at commit 6685315.

@@ -12,10 +12,10 @@ memories and 3 `fakeregfile_64x64` store-data copies).
 
 ![Placed layout of mob, run place-9](runs/place-9.png)
 
-*Global placement of run `place-9`: 16 way SRAMs in four columns at the
-centre, the three store-data copies west and east, store-buffer entries
-(green) beside the west copies, set state (yellow) at the channel mouths, fill
-stages (cyan) in the south and north strips.*
+*Global placement of run `place-9` (unchanged in `place-10`): 16 way SRAMs in
+four columns at the centre, the three store-data copies west and east,
+store-buffer entries (green) beside the west copies, set state (yellow) at the
+channel mouths, fill stages (cyan) in the south and north strips.*
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 collision rules in [doc/interface.rst](doc/interface.rst), the review table in
@@ -25,32 +25,51 @@ collision rules in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes
-its testbench and mutants, and the flow reaches global placement with setup
-met at the slow corner. The clock tree, routing, GDS and the full `signoff`
-run have not been completed, so every layout, power and sign-off figure below
-is still open. The figures come from the commits that each row names, up to 29a1f6c;
-the RTL at 6685315 is that of `place-9`.
+The design is **not signed off**. The RTL is frozen (see below). The first
+full pass (`route-2`) reached a GDS, with the detailed router stopped after
+its first iteration, and `signoff` judged it by groups (logic, layout and
+timing on the routed database, then the decks on the GDS). Logic
+equivalence, the RTL match, crossings, structure, placement, macros, grid,
+power and IR drop pass. Setup misses by 642.5 ps and hold by 175.6 ps, slew
+and capacitance limits fail on the long load-protect nets, and the router
+left 49,830 markers, which show as 2,242 shorts in LVS. Each miss stands in
+`signoff/pending`. The causes and the changes for the next pass are in
+`runs/route-2.rst`. The figures below come from the commits and runs that
+each row names.
+
+## RTL freeze
+
+The RTL is frozen at commit 6685315 (the files under `rtl/` have not changed
+since). The first full pass called for no RTL change: its timing misses come
+from long routed nets, weak scan-flop drivers and the clock tree, which are
+the flow's to mend. At freeze the core is 200.56 x 123.93 um and the die
+204.88 x 128.25 um, which gives 52.27% utilization over the core at the
+floorplan (`make check-floorplan`).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained rate, `ops_per_cycle` | at least 2.99 | 3.000 | bench `test=workload`, 9dd1a8c |
-| Load address to forwarded bytes | at most 5 cycles | 4 | bench `test=workload`, 9dd1a8c |
-| Store to alias fault | at most 4 cycles | 4 | bench `test=workload`, 9dd1a8c |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants`, 9dd1a8c |
+| Sustained rate, `ops_per_cycle` | at least 2.99 | 3.000 | bench `test=workload`, be3b5ec |
+| Load address to forwarded bytes | at most 5 cycles | 4 | bench `test=workload`, be3b5ec |
+| Store to alias fault | at most 4 cycles | 4 | bench `test=workload`, be3b5ec |
+| Line and branch coverage, all runs | 90% each | 100% of lines, 99.5% of branches (190 of 191) | `make function` in CI, be3b5ec |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make function` in CI, be3b5ec |
 | Store-buffer entries | 32 to 44, nearest 48,000 cells | 38 (48,028 by the cost line) | `synth-32`, `synth-40` |
-| Cells after synthesis (ceiling 96,000) | about 48,000 with clock tree and repair | 42,159 synthesized, 46,041 placed | `place-9`, 6c3b2be |
-| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | +86.3 ps at global placement, ideal clocks (SRAM paths are estimates) | `place-9`, 6c3b2be |
-| Hold at SS and FF, 10 ps uncertainty | met at sign-off | not measured with a clock tree | none |
-| SLVT share | at most 25% of cells | 8.77% at placement | `make vt-share` on `place-9` |
-| Core utilization | 52% at the start | 52.27% | `make check-floorplan`, `place-9` |
-| Cell area in each compare channel | at most 70% of its sites | 34.5% and 31.4% | `make check-floorplan`, `place-9` |
-| Static IR drop | at most 3% per rail | not run | none |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 set in the flow, not routed | none |
-| DRC, LVS, antennas | no class beyond a stock block's | not run | none |
-| Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk`; `make scan-shift` flushes all 9 chains | `place-9`, 6c3b2be |
+| Cells (ceiling 96,000) | about 48,000 with clock tree and repair | 42,159 synthesized, 46,050 placed, 66,706 instances after the tree and its repair, 14,862 of them hold buffers | `place-10`, `route-2` |
+| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −642.5 ps at SS, 3,541 of 24,003 endpoints (+86.3 ps at placement with ideal clocks); SRAM paths are estimates | `signoff` slack, `route-2` |
+| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −175.6 ps at SS, −132.0 ps at FF, on scan inputs in both modes | `signoff` slack, `route-2` |
+| SLVT share | at most 25% of cells | 8.77% at placement | `make vt-share`, `place-10` |
+| Core utilization | 52% at the start | 52.27% at the floorplan | `make check-floorplan`, `place-10` |
+| Cell area in each compare channel | at most 70% of its sites | 34.5% and 31.4% | `make check-floorplan`, `place-10` |
+| Global-route overflow | none | none, with the upper layers' derating lowered | `route-2`, `route-3` |
+| Slew and capacitance | Liberty's and the SDC's limits | 1,984 pins over the slew limit and 33 over capacitance at SS | `signoff` electrical, `route-2` |
+| Static IR drop | at most 3% per rail | 1.78% on VDD, 1.67% on VSS, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-2` |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `route-2` |
+| Router markers, DRC, LVS, antennas | none beyond a stock block's | 49,830 router markers after iteration 0; 2,242 shorts in LVS; ASAP7 has no antenna rules | `signoff` lvs, `route-2` |
+| Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk`; `make scan-shift` flushes all 9 chains | `place-10`, f3e0025 |
+| No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none | `make no-path`, `place-10` |
+| Control outputs known after reset, four-state | every one | all 13 known on the netlist | `make xcheck`, `place-10` |
 
 ## Closed and open
 
@@ -59,41 +78,55 @@ Closed:
 - Full-size RTL of every unit, with 38 store-buffer entries set from the
   synthesis count, and a passing bench of six runs against the reference model
   in `tb/mob_ref_pkg.sv`, including directed tests for each design-review
-  finding that a bench can show and the four cases S1 to S4.
+  finding that a bench can show and the four cases S1 to S4. Coverage and
+  mutants meet their bars, with no surviving mutant.
 - Both Murphi models pass (`make model`, run `model-1`), and each broken copy
   fails (`make model-bad`).
-- Placed setup timing at SS, with scan flops, clock gates, OCV and uncertainty
-  in, on the designed floorplan (`place-9`).
-- CI: `signoff run --only lock,design,bench,mutants`, the flow to global
-  placement with its own stops, `signoff --early` on the placed database, and
-  the floorplan check with its failing case.
+- Placed setup timing at SS with ideal clocks, on the designed floorplan
+  (`place-9`, unchanged in `place-10`).
+- On the routed database of `route-2`: logic equivalence, the RTL match,
+  crossings, structure, placement, macros, the supply grid, power and static
+  IR drop at the bumps (`signoff`).
+- The project's own checks on the placed netlist: four-state reset
+  (`make xcheck`), scan shift through all nine chains, SLVT share and the
+  no-path check of design review R7 and R8, each seen to fail on its bad case.
+- CI: `signoff run --only lock,design,bench,coverage,mutants`, the flow to
+  global placement with its own stops, `signoff --early` on the placed
+  database, the floorplan check and the project's own checks, each with its
+  failing case.
 
 Open:
 
-- Clock tree, routing, GDS, the hand-off views and the full `signoff run`
-  in both modes. Hold, IR drop, DRC, LVS and antennas are therefore not known.
-  The stages exist (`make cts`, `route`, `final`, `eco`, `views`) and were
-  tried once, up to global routing, on the old placement of `place-1`
-  (`route-1`): the balanced tree held gated and free registers within about
-  20 ps, and hold repair stopped at -44 ps on an unbuffered scan input.
-- Coverage has not been measured, and RTL freeze is not declared.
-- One mutant survives (the load ports are allowed back one cycle early in the
-  insert-queue ready); the queue never overflows either way, so no port-level
-  test tells them apart. The ready rule holds the load ports for one record
-  more than it needs to, which costs rate only under bank conflicts.
-- The workload run commits a region even when one of its loads was replayed;
-  the data checks still run, but the workload does not model the rerun.
-- The pipeline model leaves out the full-size pointer arithmetic and the drain
-  rate (see the specification, Model results).
-- The four-state reset check (`make xcheck`) does not run on the current RTL:
-  Icarus rejects the loop-indexed writes of the set-index predecode in
-  `mob_lpt_bank` ("Array index expressions must be constant here"). A
-  generate-loop form that Icarus reads passed the check, but synthesized 186
-  more cells and global placement diverged on it (GPL-0305), so the placed RTL
-  was kept and the check is out of CI until the two agree.
-- Port-register skew and clock insertion are left to `signoff`'s `clocks`
-  check, which measures them once a tree exists.
-- The ECO revision `mob_eco` is not started.
+- Timing is not met. In `route-2` setup misses by 642.5 ps and hold by
+  175.6 ps at sign-off. A few weak scan flops in
+  the load-protect banks drive nets that global routing takes 2 to 5 times
+  their length, and bank 0's logic lies partly over bank 1. The 20 ps hold
+  margin with the 5% derate on a 470 ps tree asked for about 15,000 hold
+  buffers. `runs/route-2.rst` gives the figures and the changes planned for
+  the next pass.
+- Detailed routing stops after iteration 0, and the router leaves 49,830
+  markers, four fifths of them on M2 to M4. The GDS holds them, so LVS finds
+  shorts and DRC cannot be clean.
+- `signoff` has judged `route-2` only by groups, and its function group and
+  `--record` have not run on a layout, so `runs/signoff.csv` does not exist.
+- The scripted ECO on the routed database (`make eco`) and the hand-off views
+  (`make views`) have not run, and `make signoff` has not run from a clean
+  checkout. Its stages ran separately: the repository's flow to global route
+  (`route-3`) and the first pass to GDS (`route-2`).
+- The power grid has M7 straps (about 10% of M7) besides the M8 and M9 mesh,
+  to join the M6 straps to M8.
+- The `mob_eco` revision is not started.
+- Known weaknesses of the checks:
+  - The workload run commits a region even when one of its loads replayed.
+    The data is still checked.
+  - The pipeline model leaves out the full-size pointer arithmetic and the
+    drain rate.
+  - The load-ready check reads the insert-queue rule as exact in both
+    directions, so a design that held the readies low longer would fail it.
+  - The four-state check samples at clock edges only, and its SRAM models
+    ignore an unknown enable instead of corrupting a word.
+  - The scan shift uses the kit's RVT models with a 20 ps clock-to-output
+    delay, so it is not an at-speed test.
 
 ## Tools
 
@@ -102,22 +135,24 @@ it:
 
 | Tool | Use |
 | --- | --- |
-| `signoff` | the project's sign-off: lock, design, bench, mutants, early constraint checks, and the full run |
-| OpenROAD-flow-scripts in `$FLOW_HOME` with the `asap7` platform | synthesis (Yosys with `read_slang`), floorplan, placement, clock tree, routing |
+| `signoff` | the project's sign-off: every check of the block, in CI the function checks and the early constraint checks |
+| OpenROAD-flow-scripts in `$FLOW_HOME` with the `asap7` platform | synthesis (Yosys with `read_slang`), floorplan, placement, clock tree, routing, GDS |
 | Verilator | the testbench, through `signoff` |
-| Icarus Verilog | the four-state reset check and the scan shift simulation |
+| Icarus Verilog | the four-state reset check and the scan shift simulation, both on the netlist |
 | rumur (Debian package, installed by `make model`) | the Murphi models |
 
 ## Commands
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench and mutants by `signoff`, the flow to global placement, `signoff --early` on the placed database, the floorplan check and its failing case |
+| `make ci` | the test command: bench, coverage and mutants by `signoff`, the flow to global placement, `signoff --early` on the placed database, the floorplan check, and the project's own checks, each with its failing case |
 | `make bench` | `signoff run signoff/mob.toml --only lock,design,bench` |
-| `make function` | the bench with mutants |
+| `make function` | the bench with coverage and mutants |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching |
+| `make cts`, `grt`, `route`, `final`, `eco`, `views` | clock tree, global and detailed routing, GDS, the scripted ECO on the routed database and the hand-off views |
+| `make signoff` | rebuild to the hand-off views, run `signoff` in full, then the project's own checks on the final database (outside CI) |
 | `make check-floorplan` | utilization, keep-outs, channel density, pin sides, macro orientation, chains and routing layers of the placed design |
-| `make xcheck`, `make scan-shift`, `make vt-share` | the project's own checks of what `signoff` does not measure, each with a `-bad` target that must see it fail |
+| `make xcheck`, `make scan-shift`, `make vt-share`, `make no-path` | the project's own checks of what `signoff` does not measure, each with a `-bad` target that must see it fail |
 | `make model` | the two Murphi models (outside CI) |
 
 `.ci/run` installs what it needs and calls `make ci`. Build results go to
