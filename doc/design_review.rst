@@ -150,8 +150,8 @@ a layout or sign-off run that has not been made.
        power groups removed and their timing unchanged (``make macro-libs``,
        named under ``[[macro]]`` in the sign-off configuration).
      - ``signoff`` power and ir checks on the routed database of
-       ``route-2``: both pass, with a drop of 1.78% on VDD and 1.67% on VSS
-       fed at the bumps.
+       ``route-2``: both pass, with 36.6 mW of macro power and a drop of
+       1.78% on VDD and 1.67% on VSS fed at the bumps.
    * - R11
      - With drain, commit and tail pointers at 0, 10 and 25, commit and
        rollback in one cycle gave commit 25 and tail 10.

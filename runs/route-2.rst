@@ -3,12 +3,11 @@ route-2: first full pass to GDS, on the placement of place-9
 
 This run takes the placed database of ``place-9`` (RTL of commit 6685315,
 setup WNS +86.3 ps at placement) through the clock tree, global and detailed
-routing and the final report to a GDS, and then through the full ``signoff``
-run in both modes. It ran in its own folder (``FLOW_RUN=route PLACE_RUN=base``)
+routing and the final report to a GDS, and then through ``signoff`` in both
+modes, run by group. It ran in its own folder (``FLOW_RUN=route PLACE_RUN=base``)
 with the stage scripts of commit f3e0025 and before (the fill-cell list
 aside, see below), at eight threads up to global routing and eleven for the
-last detailed route. Two things differ from
-what the repository now builds:
+last detailed route. Two things differ from what the repository now builds:
 
 * The placement regions were taken off before detailed placement by a
   script given on the command line. The same commands are now
@@ -155,7 +154,7 @@ The router now stops after iteration 0 (``DETAILED_ROUTE_END_ITERATION`` 0;
 an end iteration of 1 still starts iteration 1, which a second attempt showed).
 
 The third attempt, at eleven threads with the end iteration at 0, routed in
-67 minutes to the same count as the first, since the router repeats exactly.
+67 minutes to the same count as the first (49,830).
 Its report lists at most 10,000 markers of one rule, so the split below
 covers 43,871 of the 49,830:
 
@@ -244,8 +243,11 @@ routing does not change.
    * - placement, macros, grid, parasitics, corners
      - pass
    * - power, ir
-     - pass, drop 1.78% on VDD and 1.67% on VSS fed at the bumps, at the
-       typical corner (the SRAM power is the specification's estimate)
+     - pass: 59.1 mW at the typical corner, of it 36.6 mW in the macros
+       (the specification's estimates), drop 1.78% on VDD and 1.67% on VSS
+       fed at the bumps
+   * - sdc, constrained, exceptions
+     - pass
    * - slack
      - fail: setup −642.5 ps at SS, −266.2 ps at TT, −67.6 ps at FF; hold
        −175.6 ps at SS and −132.0 ps at FF, the same scan-input paths in
@@ -257,7 +259,17 @@ routing does not change.
    * - routing
      - fail: 47,356 rule markers from the checker (end-of-line keep-out on
        M2 11,751, metal spacing 5,721, shorts on M2 5,060), no open net
-@@REST@@
+   * - clocks
+     - fail: port-register skew 172.1 ps at SS (limit 62.5 ps, 378 of 7,383
+       port registers), clock-pin slew 274 ps at TT on 25 pins (limit 60);
+       insertion 513 ps at SS, 313 ps at FF
+   * - drc
+     - fail: 2,035 violations of 17 rules, most on M4 (spacing 642 and 340,
+       bends 449), then V4 cut spacing (216) and M5 spacing (146); a stock
+       block has none
+
+Utilization over the core is 59.6% with the tree and repair cells (62,907
+placed cells, 8,232 um² of cell area), against 52.27% at the floorplan.
 
 Every miss stands in ``signoff/pending`` with its figure. None is a fault of
 the command.

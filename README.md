@@ -26,16 +26,17 @@ collision rules in [doc/interface.rst](doc/interface.rst), the review table in
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below). The first
-full pass (`route-2`) reached a GDS, with the detailed router stopped after
-its first iteration, and `signoff` judged it by groups (logic, layout and
-timing on the routed database, then the decks on the GDS). Logic
+full pass (`route-2`, the flow of commit f3e0025 and the SLVT fill list of
+b0fb9bf on the placement of `place-9`) reached a GDS, with the detailed router
+stopped after its first iteration. `signoff` judged it by groups: logic,
+layout and timing on the routed database, then the decks on the GDS. Logic
 equivalence, the RTL match, crossings, structure, placement, macros, grid,
-power and IR drop pass. Setup misses by 642.5 ps and hold by 175.6 ps, slew
-and capacitance limits fail on the long load-protect nets, and the router
-left 49,830 markers, which show as 2,242 shorts in LVS. Each miss stands in
-`signoff/pending`. The causes and the changes for the next pass are in
-`runs/route-2.rst`. The figures below come from the commits and runs that
-each row names.
+constraints, power and IR drop pass. Setup misses by 642.5 ps and hold by
+175.6 ps, port-register skew is 172 ps, slew and capacitance limits fail on
+the long load-protect nets, and the router left 49,830 markers, which show as
+2,035 DRC violations and 2,242 shorts in LVS. Each miss stands in `signoff/pending`. The causes and the
+changes for the next pass are in `runs/route-2.rst`. The figures below come
+from the commits and runs that each row names.
 
 ## RTL freeze
 
@@ -60,13 +61,15 @@ floorplan (`make check-floorplan`).
 | Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −642.5 ps at SS, 3,541 of 24,003 endpoints (+86.3 ps at placement with ideal clocks); SRAM paths are estimates | `signoff` slack, `route-2` |
 | Hold at SS and FF, 10 ps uncertainty | met at sign-off | −175.6 ps at SS, −132.0 ps at FF, on scan inputs in both modes | `signoff` slack, `route-2` |
 | SLVT share | at most 25% of cells | 8.77% at placement | `make vt-share`, `place-10` |
-| Core utilization | 52% at the start | 52.27% at the floorplan | `make check-floorplan`, `place-10` |
+| Core utilization | 52% at the start | 52.27% at the floorplan, 59.6% routed with the tree and repair cells | `make check-floorplan`, `place-10`; `signoff` placement, `route-2` |
 | Cell area in each compare channel | at most 70% of its sites | 34.5% and 31.4% | `make check-floorplan`, `place-10` |
 | Global-route overflow | none | none, with the upper layers' derating lowered | `route-2`, `route-3` |
+| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | skew 172.1 ps at SS, insertion 513 ps at SS and 313 ps at FF | `signoff` clocks, `route-2` |
+| Power at the typical corner | reported | 59.1 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-2` |
 | Slew and capacitance | Liberty's and the SDC's limits | 1,984 pins over the slew limit and 33 over capacitance at SS | `signoff` electrical, `route-2` |
 | Static IR drop | at most 3% per rail | 1.78% on VDD, 1.67% on VSS, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-2` |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `route-2` |
-| Router markers, DRC, LVS, antennas | none beyond a stock block's | 49,830 router markers after iteration 0; 2,242 shorts in LVS; ASAP7 has no antenna rules | `signoff` lvs, `route-2` |
+| Router markers, DRC, LVS, antennas | none beyond a stock block's | 49,830 router markers after iteration 0; DRC 2,035 violations of 17 rules; 2,242 shorts in LVS; ASAP7 has no antenna rules | `signoff` drc and lvs, `route-2` |
 | Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk`; `make scan-shift` flushes all 9 chains | `place-10`, f3e0025 |
 | No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none | `make no-path`, `place-10` |
 | Control outputs known after reset, four-state | every one | all 13 known on the netlist | `make xcheck`, `place-10` |
@@ -105,8 +108,8 @@ Open:
   buffers. `runs/route-2.rst` gives the figures and the changes planned for
   the next pass.
 - Detailed routing stops after iteration 0, and the router leaves 49,830
-  markers, four fifths of them on M2 to M4. The GDS holds them, so LVS finds
-  shorts and DRC cannot be clean.
+  markers, four fifths of them on M2 to M4. The GDS holds them, so DRC and
+  LVS fail.
 - `signoff` has judged `route-2` only by groups, and its function group and
   `--record` have not run on a layout, so `runs/signoff.csv` does not exist.
 - The scripted ECO on the routed database (`make eco`) and the hand-off views
@@ -154,6 +157,10 @@ it:
 | `make check-floorplan` | utilization, keep-outs, channel density, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make xcheck`, `make scan-shift`, `make vt-share`, `make no-path` | the project's own checks of what `signoff` does not measure, each with a `-bad` target that must see it fail |
 | `make model` | the two Murphi models (outside CI) |
+
+Port-register skew, clock insertion and utilization over the core are
+figures of the `clocks` and `placement` checks of `signoff`, so the project
+has no script of its own for them.
 
 `.ci/run` installs what it needs and calls `make ci`. Build results go to
 `build/`.
