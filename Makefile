@@ -42,12 +42,14 @@ ci:
 # Full sign-off: rebuild to the hand-off views, run every check of the sign-off command in both modes, then the
 # project's own checks on the final database. Every step runs even after a failure, and the target fails at the end.
 SIGNOFF_OUT ?= build/signoff/mob
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run
+SIGNOFF_RECORD ?=
 FINAL_ODB = $(ROUTE_ECO_RESULTS)/6_final.odb
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory views macro-libs || exit 1; \
 	$(SIGNOFF) run signoff/mob.toml -j $(SIGNOFF_JOBS) -D place=$(PLACE_RUN) -D run=$(FLOW_RUN) \
-	  -D variant=$(ROUTE_ECO_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	  -D variant=$(ROUTE_ECO_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECKS_PLACED_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory vt-share VT_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

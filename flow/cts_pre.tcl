@@ -25,6 +25,37 @@ if {[llength $::mob_sram_clock_pins] != 22} {
   utl::error FLW 1002 "Expected 22 SRAM clock pins on clk (16 ways, 3 data copies with two each)."
 }
 
+# Upsize clock gates with a wide fan-out
+# A gate's registers can lie far apart, and the tree below it then starts with a long net from the gate itself. In
+# the first full pass an ICGx1 drove 52 registers over 226 um of wire, and its branch came 150 ps late.
+set upsized 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^ICGx1_ASAP7_75t_(.*)$} $master_name -> flavour]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks 0
+  set x_min inf
+  set y_min inf
+  set x_max -inf
+  set y_max -inf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+    incr sinks
+  }
+  if {!$sinks} continue
+  set span [mob_um [expr {$x_max - $x_min + $y_max - $y_min}]]
+  if {$sinks <= $::env(MOB_GATE_MAX_SINKS) && $span <= $::env(MOB_GATE_MAX_SPAN)} continue
+  $inst swapMaster [[ord::get_db] findMaster $::env(MOB_GATE_WIDE_CELL)_ASAP7_75t_$flavour]
+  incr upsized
+}
+utl::info FLW 1005 "Upsized $upsized clock gates to $::env(MOB_GATE_WIDE_CELL)."
+
 # Find the legal row point nearest a location
 proc mob_nearest_row_point {x y} {
   set best {}

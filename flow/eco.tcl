@@ -51,7 +51,7 @@ remove_fillers
 set before [mob_snapshot]
 global_route -start_incremental
 repair_design -verbose
-repair_timing_helper
+repair_timing_helper -setup
 mob_mend_hold_rounds $::env(MOB_HOLD_CELL) $::env(MOB_HOLD_MEND_MARGIN) 3 {}
 
 # Legalize only new and resized cells
@@ -105,6 +105,9 @@ global_route -end_incremental
 # A routed block can stop with DRT-1231 (a pin without an access point) on nets that were not touched. Their wires
 # are then taken off too, and routing runs once more.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 if {[catch {detailed_route {*}$route_args} message]} {
   if {![string match *DRT-1231* $message]} {
     error $message

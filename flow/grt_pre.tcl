@@ -6,3 +6,12 @@
 foreach {layer adjustment} $::env(MOB_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Restrict timing repair on the global routes
+# The flow's own repair call takes no arguments here, so the setting is added to every call of it.
+if {[info commands mob_repair_timing_all] eq ""} {
+  rename repair_timing_helper mob_repair_timing_all
+  proc repair_timing_helper {args} {
+    mob_repair_timing_all {*}$::env(MOB_GRT_REPAIR) {*}$args
+  }
+}

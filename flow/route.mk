@@ -13,6 +13,11 @@ export MOB_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
 export MOB_CLOCK_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
+# Clock gates whose registers exceed either bound are upsized before the tree is built
+export MOB_GATE_MAX_SINKS = 32
+export MOB_GATE_MAX_SPAN = 40
+export MOB_GATE_WIDE_CELL = ICGx4
+
 # Gated branch balancing after the tree: delay cell and the gap left alone
 export MOB_BALANCE_CELL = BUFx2_ASAP7_75t_L
 export MOB_BALANCE_TOLERANCE = 15
@@ -23,6 +28,12 @@ export MOB_BALANCE_TOLERANCE = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MOB_FLOW)/cts_post.tcl
 
+# Hold margin after placement
+# The 20 ps of the placement stages made up about half of the hold need after the tree (14,862 hold buffers in the
+# first full pass). The sign-off constraints already hold 10 ps of uncertainty, and 8 ps covers the 6 ps seen between
+# the flow's parasitics and extracted ones.
+export HOLD_SLACK_MARGIN = 8
+
 # Setup repair works on the worst 5% of the failing endpoints. With thousands failing by up to 200 ps, a full
 # pass takes hours a stage and mostly moves the total.
 export TNS_END_PERCENT = 5
@@ -31,8 +42,13 @@ export TNS_END_PERCENT = 5
 # Timing is repaired again on the global routes. The routed long nets of the load-protect banks are far slower than
 # their placement estimate, and the repair took setup at global route from -759.6 ps to -67.3 ps (route-4).
 export SKIP_INCREMENTAL_REPAIR = 0
+# Hold is repaired after the tree and again by the ECO stage, not at global route. There one scan input stayed at
+# -133.6 ps through 690 iterations of hold repair, which ran for over two hours without finishing (route-4).
+export MOB_GRT_REPAIR = -setup
 export PRE_GLOBAL_ROUTE_TCL = $(MOB_FLOW)/grt_pre.tcl
-export MOB_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.2 M5 0.1 M6 0 M7 0
+# M2 to M4 are held back further than the upper layers, since detailed routing left four fifths of its markers there
+# while global routing still used under 55% of them.
+export MOB_LAYER_ADJUSTMENTS = M2 0.4 M3 0.3 M4 0.25 M5 0.1 M6 0 M7 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(MOB_FLOW)/grt_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
