@@ -2,9 +2,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 set views $::env(MOB_VIEWS)
-puts "Writing views of corner $corner to $views"
+puts "Writing views of corner $view_corner to $views"
 
 # Load the routed database with this corner's libraries alone
 source_env_var_if_exists PLATFORM_TCL
@@ -14,8 +14,8 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # Extract parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/mob_$corner.spef
-read_spef $views/mob_$corner.spef
+write_spef $views/mob_$view_corner.spef
+read_spef $views/mob_$view_corner.spef
 
 # Read the constraints without drivers, with port budgets from the built tree
 set ::clock_tree_built 1
@@ -25,7 +25,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Write the abstract, netlist and constraints once, with the slow corner
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/mob.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/mob.v
   write_sdc -no_timestamp $views/mob.sdc
@@ -34,6 +34,6 @@ if {$corner eq "slow"} {
 # Write the timing model
 # The model includes the source latency, so the source latency is zero here.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name mob_$corner -cell_name mob $views/mob_$corner.lib
+write_timing_model -scene $view_corner -library_name mob_$view_corner -cell_name mob $views/mob_$view_corner.lib
 
-puts "Views written for corner $corner"
+puts "Views written for corner $view_corner"

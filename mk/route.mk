@@ -157,7 +157,7 @@ ROUTE_IMAGE ?= $(FLOW_REPORTS)/$(ROUTE_IMAGE_STAGE).png
 .PHONY: layout-image
 layout-image:
 	MOB_IMAGE_ODB=$(FLOW_RESULTS)/$(ROUTE_IMAGE_STAGE).odb MOB_IMAGE=$(abspath $(ROUTE_IMAGE)) \
-	  MOB_IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(abspath flow/final_image.tcl)
+	  MOB_IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(abspath flow/final_image.tcl)
 	@ls -l $(ROUTE_IMAGE)
 
 # Macro views for the power and IR runs, without the Liberty's own macro power
