@@ -47,11 +47,18 @@ proc mob_snapshot {} {
 mob_report_corners before
 
 # Repair on the global routes
+# The global router gets the layer adjustments of the global-route stage, so that new routes keep off M2 to M4 as
+# much as the first ones did.
 remove_fillers
 set before [mob_snapshot]
+foreach {layer adjustment} $::env(MOB_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 repair_design -verbose
-repair_timing_helper -setup
+if {$::env(MOB_ECO_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
 mob_mend_hold_rounds $::env(MOB_HOLD_CELL) $::env(MOB_HOLD_MEND_MARGIN) 3 {}
 
 # Legalize only new and resized cells

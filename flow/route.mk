@@ -58,6 +58,10 @@ export MOB_ANTENNA_MARGIN = 30
 # Pins that repair_timing leaves with a hold violation get a buffer chain of their own, up to this slack.
 export MOB_HOLD_CELL = BUFx2_ASAP7_75t_L
 export MOB_HOLD_MEND_MARGIN = 5
+# Setup repair on the routed database is left out for now. At global route it ran 41 minutes to move the worst slack
+# from -160.8 to -55.0 ps, and its last 700 iterations changed nothing, while the ECO stage must fit the time of a
+# full rebuild.
+export MOB_ECO_SETUP_REPAIR = 0
 
 # Detailed route
 # On the first full pass iteration 0 left 49,830 markers after 91 minutes at eight threads, and iteration 1 ran at
