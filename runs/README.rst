@@ -203,6 +203,16 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 
      - 
      - 
+   * - ``route-5``
+     - f3d04b0 to 401a5b8
+     - GDS, detailed route iteration 0
+     - −66.1
+     - −8,515
+     - −162.2
+     - 0 (global route)
+     - 41,504 markers
+     - 
+     - 60,279 instances
 
 Runs on the working tree of commit 8d3bce8 (``synth-32`` to ``place-4``) carry
 the flow, constraint and RTL changes that their records describe. From
@@ -213,5 +223,8 @@ the clock tree and global routing on the placement of ``place-1`` and is
 recorded for the behaviour of its scripts only. ``route-2`` is the first full
 pass, from the placement of ``place-9`` up to detailed routing, and
 ``route-3`` runs the repository's own flow from ``place-10`` to global route,
-and ``route-4`` repeats its global route with repair.
+and ``route-4`` repeats its global route with repair. ``route-5`` is the
+second full pass, run by ``make signoff`` from a clean checkout up to the GDS,
+and judged by ``signoff`` in full; its figures are in ``runs/signoff.csv``,
+which ``signoff run signoff/mob.toml --record`` writes.
 The RTL is frozen at commit 6685315.

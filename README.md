@@ -16,6 +16,8 @@ memories and 3 `fakeregfile_64x64` store-data copies).
 four columns at the centre, the three store-data copies west and east,
 store-buffer entries (green) beside the west copies, set state (yellow) at the
 channel mouths, fill stages (cyan) in the south and north strips.*
+The routed layout of the second full pass is drawn in
+[runs/route-5.png](runs/route-5.png).
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 collision rules in [doc/interface.rst](doc/interface.rst), the review table in
@@ -25,18 +27,19 @@ collision rules in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below). The first
-full pass (`route-2`, the flow of commit f3e0025 and the SLVT fill list of
-b0fb9bf on the placement of `place-9`) reached a GDS, with the detailed router
-stopped after its first iteration. `signoff` judged it by groups: logic,
-layout and timing on the routed database, then the decks on the GDS. Logic
-equivalence, the RTL match, crossings, structure, placement, macros, grid,
-constraints, power and IR drop pass. Setup misses by 642.5 ps and hold by
-175.6 ps, port-register skew is 172 ps, slew and capacitance limits fail on
-the long load-protect nets, and the router left 49,830 markers, which show as
-2,035 DRC violations and 2,242 shorts in LVS. Each miss stands in `signoff/pending`. The causes and the
-changes for the next pass are in `runs/route-2.rst`. The figures below come
-from the commits and runs that each row names.
+The design is **not signed off**. The second full pass (`route-5`) ran
+`make signoff` from a clean checkout of commit f3d04b0, with the fixes of
+6f887e9 and 401a5b8 pulled in before their stages, and reached a GDS with
+the detailed router stopped after its first iteration. Its ECO stage was
+stopped in an incremental global route that had run for more than 70
+minutes, so the hand-off views and the sign-off step of the target did not
+run. `signoff` was then run in full, both modes at every corner, on the final
+database and GDS of that build, and wrote `runs/signoff.csv`. Setup misses
+by 118.7 ps at SS only (TT and FF pass), hold by 138.3 ps on scan inputs,
+port-register skew is 133.5 ps, and the router's markers show as 1,560 DRC
+violations and 1,682 shorts in LVS. Each miss stands in `signoff/pending`.
+The causes and the changes for the next pass are in `runs/route-5.rst`. The
+figures below come from the commits and runs that each row names.
 
 ## RTL freeze
 
@@ -51,28 +54,28 @@ floorplan (`make check-floorplan`).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained rate, `ops_per_cycle` | at least 2.99 | 3.000 | bench `test=workload`, be3b5ec |
-| Load address to forwarded bytes | at most 5 cycles | 4 | bench `test=workload`, be3b5ec |
-| Store to alias fault | at most 4 cycles | 4 | bench `test=workload`, be3b5ec |
-| Line and branch coverage, all runs | 90% each | 100% of lines, 99.5% of branches (190 of 191) | `make function` in CI, be3b5ec |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make function` in CI, be3b5ec |
+| Sustained rate, `ops_per_cycle` | at least 2.99 | 3.000 | `signoff` bench, `route-5` |
+| Load address to forwarded bytes | at most 5 cycles | 4 | `signoff` bench, `route-5` |
+| Store to alias fault | at most 4 cycles | 4 | `signoff` bench, `route-5` |
+| Line and branch coverage, all runs | 90% each | 100% of lines, 99.5% of branches (190 of 191) | `signoff` coverage, `route-5` |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff` mutants, `route-5` |
 | Store-buffer entries | 32 to 44, nearest 48,000 cells | 38 (48,028 by the cost line) | `synth-32`, `synth-40` |
-| Cells (ceiling 96,000) | about 48,000 with clock tree and repair | 42,159 synthesized, 46,050 placed, 66,706 instances after the tree and its repair, 14,862 of them hold buffers | `place-10`, `route-2` |
-| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −642.5 ps at SS, 3,541 of 24,003 endpoints (+86.3 ps at placement with ideal clocks); SRAM paths are estimates | `signoff` slack, `route-2` |
-| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −175.6 ps at SS, −132.0 ps at FF, on scan inputs in both modes | `signoff` slack, `route-2` |
-| SLVT share | at most 25% of cells | 8.77% at placement | `make vt-share`, `place-10` |
-| Core utilization | 52% at the start | 52.27% at the floorplan, 59.6% routed with the tree and repair cells | `make check-floorplan`, `place-10`; `signoff` placement, `route-2` |
+| Cells (ceiling 96,000) | about 48,000 with clock tree and repair | 42,140 synthesized, 46,050 placed, 60,279 instances after the tree and the repairs, 5,826 of them hold buffers | `place-10`, `route-5` |
+| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −118.7 ps at SS, 1,480 of 24,003 endpoints; +17.8 ps at TT, +74.4 ps at FF; SRAM paths are estimates | `signoff` slack, `route-5` |
+| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −136.3 ps at SS, −138.3 ps at FF, on scan inputs in both modes | `signoff` slack, `route-5` |
+| SLVT share | at most 25% of cells | 8.00% on the final database | `make vt-share`, `route-5` |
+| Core utilization | 52% at the start | 52.27% at the floorplan, 58.2% routed with the tree and repair cells | `make check-floorplan`, `place-10`; `signoff` placement, `route-5` |
 | Cell area in each compare channel | at most 70% of its sites | 34.5% and 31.4% | `make check-floorplan`, `place-10` |
-| Global-route overflow | none | none, with the upper layers' derating lowered | `route-2`, `route-3` |
-| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | skew 172.1 ps at SS, insertion 513 ps at SS and 313 ps at FF | `signoff` clocks, `route-2` |
-| Power at the typical corner | reported | 59.1 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-2` |
-| Slew and capacitance | Liberty's and the SDC's limits | 1,984 pins over the slew limit and 33 over capacitance at SS | `signoff` electrical, `route-2` |
-| Static IR drop | at most 3% per rail | 1.78% on VDD, 1.67% on VSS, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-2` |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `route-2` |
-| Router markers, DRC, LVS, antennas | none beyond a stock block's | 49,830 router markers after iteration 0; DRC 2,035 violations of 17 rules; 2,242 shorts in LVS; ASAP7 has no antenna rules | `signoff` drc and lvs, `route-2` |
-| Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk`; `make scan-shift` flushes all 9 chains | `place-10`, f3e0025 |
-| No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none | `make no-path`, `place-10` |
-| Control outputs known after reset, four-state | every one | all 13 known on the netlist | `make xcheck`, `place-10` |
+| Global-route overflow | none | none, with M2 to M4 held back by 40%, 30% and 25% | `route-5` |
+| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | skew 133.5 ps at SS (129 of 7,383 port registers), insertion 436 ps at SS | `signoff` clocks, `route-5` |
+| Power at the typical corner | reported | 58.2 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-5` |
+| Slew and capacitance | Liberty's and the SDC's limits | 827 pins over the slew limit and 1 over capacitance at SS | `signoff` electrical, `route-5` |
+| Static IR drop | at most 3% per rail | 1.69% on VDD, 1.71% on VSS, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-5` |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `signoff` routing, `route-5` |
+| Router markers, DRC, LVS, antennas | none beyond a stock block's | 41,504 router markers after iteration 0; DRC 1,560 violations of 16 rules; 1,682 shorts in LVS; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-5` |
+| Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk`; `make scan-shift` flushes all 9 chains of the final database | `route-5` |
+| No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none on the final database | `make no-path`, `route-5` |
+| Control outputs known after reset, four-state | every one | all 13 known on the final netlist | `make xcheck`, `route-5` |
 
 ## Closed and open
 
@@ -87,10 +90,12 @@ Closed:
   fails (`make model-bad`).
 - Placed setup timing at SS with ideal clocks, on the designed floorplan
   (`place-9`, unchanged in `place-10`).
-- On the routed database of `route-2`: logic equivalence, the RTL match,
-  crossings, structure, placement, macros, the supply grid, power and static
-  IR drop at the bumps (`signoff`).
-- The project's own checks on the placed netlist: four-state reset
+- On the final database of `route-5`, from a clean checkout: logic
+  equivalence, the RTL match, gate-level simulation of the final netlist,
+  crossings, structure, placement, macros, the supply grid, power, static IR
+  drop at the bumps, corners, parasitics and the constraint checks
+  (`signoff`).
+- The project's own checks on the same database: four-state reset
   (`make xcheck`), scan shift through all nine chains, SLVT share and the
   no-path check of design review R7 and R8, each seen to fail on its bad case.
 - CI: `signoff run --only lock,design,bench,coverage,mutants`, the flow to
@@ -100,22 +105,19 @@ Closed:
 
 Open:
 
-- Timing is not met. In `route-2` setup misses by 642.5 ps and hold by
-  175.6 ps at sign-off. A few weak scan flops in
-  the load-protect banks drive nets that global routing takes 2 to 5 times
-  their length, and bank 0's logic lies partly over bank 1. The 20 ps hold
-  margin with the 5% derate on a 470 ps tree asked for about 15,000 hold
-  buffers. `runs/route-2.rst` gives the figures and the changes planned for
-  the next pass.
-- Detailed routing stops after iteration 0, and the router leaves 49,830
-  markers, four fifths of them on M2 to M4. The GDS holds them, so DRC and
-  LVS fail.
-- `signoff` has judged `route-2` only by groups, and its function group and
-  `--record` have not run on a layout, so `runs/signoff.csv` does not exist.
-- The scripted ECO on the routed database (`make eco`) and the hand-off views
-  (`make views`) have not run, and `make signoff` has not run from a clean
-  checkout. Its stages ran separately: the repository's flow to global route
-  (`route-3`) and the first pass to GDS (`route-2`).
+- Timing is not met. In `route-5` setup misses by 118.7 ps at SS, mostly on
+  bank 0's paths, whose logic lies partly over bank 1, and hold by 138.3 ps on
+  scan inputs behind one clock gate, whose registers are spread over 80 um and
+  clocked about 130 ps late. Hold was left to the ECO stage, which did not
+  finish. `runs/route-5.rst` gives the figures and the changes planned for the
+  next pass.
+- Detailed routing stops after iteration 0, and the router leaves 41,504
+  markers, most of them on M2 to M4 and in the south strip where the fill bus
+  enters. The GDS holds them, so routing, DRC and LVS fail.
+- `make signoff` has not run to its end. Up to the GDS it took 3 h 29 min from
+  a clean checkout; the ECO stage's incremental global route did not finish in
+  70 minutes, so no ECO database and no hand-off views exist from it. The view
+  script ran for both corners on a scratch copy of `route-2`.
 - The power grid has M7 straps (about 10% of M7) besides the M8 and M9 mesh,
   to join the M6 straps to M8.
 - The `mob_eco` revision is not started.
@@ -130,6 +132,8 @@ Open:
     ignore an unknown enable instead of corrupting a word.
   - The scan shift uses the kit's RVT models with a 20 ps clock-to-output
     delay, so it is not an at-speed test.
+  - `make signoff` runs the four-state check on the placed netlist, not the
+    final one; `route-5` ran it on the final database by hand.
 
 ## Tools
 
@@ -153,7 +157,7 @@ it:
 | `make function` | the bench with coverage and mutants |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching |
 | `make cts`, `grt`, `route`, `final`, `eco`, `views` | clock tree, global and detailed routing, GDS, the scripted ECO on the routed database and the hand-off views |
-| `make signoff` | rebuild to the hand-off views, run `signoff` in full, then the project's own checks on the final database (outside CI) |
+| `make signoff` | rebuild to the hand-off views, run `signoff` in full, then the project's own checks on the final database (outside CI); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make check-floorplan` | utilization, keep-outs, channel density, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make xcheck`, `make scan-shift`, `make vt-share`, `make no-path` | the project's own checks of what `signoff` does not measure, each with a `-bad` target that must see it fail |
 | `make model` | the two Murphi models (outside CI) |
