@@ -250,7 +250,11 @@ Stage times
 Unchecked
 ---------
 
-* The hand-off views were not written from this run. The view script ran on
-  the final database of ``route-2`` on a scratch copy for both corners.
+* ``make views`` did not run, since it follows the ECO stage. The view script
+  was run by hand for each corner in a session of its own on this run's final
+  database (not the ECO's), and wrote the GDS copy, LEF, netlist, SDC, and
+  SPEF and Liberty for each corner. Its sessions read setup −109.1 ps and
+  hold −136.2 ps at slow, and +80.8 ps and −138.3 ps at fast, from the
+  constraints without ``set_driving_cell``.
 * Setup repair on the routed database was left out, so no figure exists for
   it.

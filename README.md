@@ -116,8 +116,9 @@ Open:
   enters. The GDS holds them, so routing, DRC and LVS fail.
 - `make signoff` has not run to its end. Up to the GDS it took 3 h 29 min from
   a clean checkout; the ECO stage's incremental global route did not finish in
-  70 minutes, so no ECO database and no hand-off views exist from it. The view
-  script ran for both corners on a scratch copy of `route-2`.
+  70 minutes, so no ECO database exists and `make views` did not run. The
+  view script was run by hand on the final database of `route-5`, one session
+  for each corner, and wrote every view.
 - The power grid has M7 straps (about 10% of M7) besides the M8 and M9 mesh,
   to join the M6 straps to M8.
 - The `mob_eco` revision is not started.
