@@ -20,7 +20,7 @@ help:
 	@echo "make function    bench with coverage and mutants"
 	@echo "make place       synthesis, floorplan and global placement"
 	@echo "make early       sign-off constraint and tap checks on the placed database"
-	@echo "make cts, route, final, eco, views   clock tree, routing, GDS, ECO and hand-off views (not yet run to the end)"
+	@echo "make cts, route, final, eco, views   clock tree, routing, GDS, ECO and hand-off views"
 	@echo "make model       Murphi models of the protocol and the pipeline (outside CI)"
 	@echo "make model-bad   the models' broken copies, which must fail"
 

@@ -117,7 +117,8 @@ a layout or sign-off run that has not been made.
        mid-traffic' for N of 1, 2, 3, 4, 5, 8, 13, 21 and 40, with a load, a store and a line
        write offered around both reset edges. ``make no-path`` finds no path
        from ``rst_n`` to any output on the placed database of ``place-10``
-       and on the final database of ``route-5``.
+       and on the final databases of ``route-5`` and ``route-7`` (the latter
+       run by ``make signoff``).
    * - R8
      - A store accepted in c−4 has its fault on the port in c, when rollback
        arrives. Clearing it needs 680 + 560 + 40 ps of the 1,250 ps before
@@ -129,7 +130,8 @@ a layout or sign-off run that has not been made.
      - bench test=directed, subtests 'R8 rollback N cycles after a hitting
        store' for N from 1 to 4. ``make no-path`` finds no path from
        ``ret_rollback`` to ``alias_fault`` on the placed database of
-       ``place-10`` and on the final database of ``route-5``.
+       ``place-10`` and on the final databases of ``route-5`` and
+       ``route-7``.
    * - R9
      - A 14 um channel has about 864 um² of sites. The 640 set-state flops of a
        bank (233 um²), hold buffers at the SRAM inputs, the compares and the
@@ -141,8 +143,8 @@ a layout or sign-off run that has not been made.
      - ``make check-floorplan`` in CI, checks 'bank 0 channel cell density'
        and 'bank 1 channel cell density' at most 70% after global placement.
        Global route of ``route-2`` ends with no overflow on any layer, with
-       the upper layers' derating lowered, and so does that of ``route-5``
-       with M2 to M4 held back by 40%, 30% and 25%.
+       the upper layers' derating lowered, and so do those of ``route-5`` and
+       ``route-7`` with M2 to M4 held back by 40%, 30% and 25%.
    * - R10
      - Sign-off adds the specified macro power to the Liberty power, and the
        views already carry about 2.3 mW (128x64) and 4.4 mW (64x64), so the
@@ -154,7 +156,8 @@ a layout or sign-off run that has not been made.
      - ``signoff`` power and ir checks on the routed database of
        ``route-2``: both pass, with 36.6 mW of macro power and a drop of
        1.78% on VDD and 1.67% on VSS fed at the bumps. On ``route-5``:
-       36.6 mW, 1.69% and 1.71%.
+       36.6 mW, 1.69% and 1.71%. On ``route-7`` (``make signoff``): both
+       pass, 36.6 mW of 58.2 mW, 1.68% on VDD and 1.70% on VSS.
    * - R11
      - With drain, commit and tail pointers at 0, 10 and 25, commit and
        rollback in one cycle gave commit 25 and tail 10.
@@ -174,8 +177,9 @@ a layout or sign-off run that has not been made.
        floorplan' at 52% within half a point. Cell count after the tree and its
        repair: 66,706 instances, of them 14,862 hold buffers (``route-2``), and
        60,279 instances with 5,826 hold buffers at an 8 ps hold margin
-       (``route-5``). Utilization over the core is 58.2% routed
-       (``signoff`` placement, ``route-5``).
+       (``route-5``), and 60,273 instances with the same 5,826 hold buffers at
+       global route of ``route-7``. Utilization over the core is 58.2% routed
+       (``signoff`` placement, ``route-5`` and ``route-7``).
 
 Second reading
 --------------

@@ -233,6 +233,16 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 
      - 
      - 
+   * - ``route-7``
+     - 5a10938
+     - ``make signoff`` to its end: GDS, ECO, views, sign-off
+     - −59.7
+     - −6,130
+     - −162.3
+     - 0 (global route)
+     - 42,250 markers
+     - 
+     - 60,273 instances
 
 Runs on the working tree of commit 8d3bce8 (``synth-32`` to ``place-4``) carry
 the flow, constraint and RTL changes that their records describe. From
@@ -252,4 +262,8 @@ mended at global route; its WNS is setup repair's own final figure and its
 hold the worst after mending, since the stage did not end. ``grt-1`` runs the
 global-route stage alone with the next change, a full global route after the
 hold buffers.
+``route-7`` is ``make signoff`` from a clean checkout once more, with hold
+mending at global route off; it ran to its end in 171 minutes, and its
+figures replace those of ``route-5`` in ``runs/signoff.csv`` and
+``signoff/pending``.
 The RTL is frozen at commit 6685315.

@@ -16,8 +16,8 @@ memories and 3 `fakeregfile_64x64` store-data copies).
 four columns at the centre, the three store-data copies west and east,
 store-buffer entries (green) beside the west copies, set state (yellow) at the
 channel mouths, fill stages (cyan) in the south and north strips.*
-The routed layout of the second full pass is drawn in
-[runs/route-5.png](runs/route-5.png).
+The routed layout of the last full pass (`route-7`) is drawn in
+[runs/route-7.png](runs/route-7.png).
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 collision rules in [doc/interface.rst](doc/interface.rst), the review table in
@@ -27,32 +27,21 @@ collision rules in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The design is **not signed off**. The last pass to reach a GDS is
-`route-5`: `make signoff` from a clean checkout of commit f3d04b0, with the
-fixes of 6f887e9 and 401a5b8 pulled in before their stages, reached a GDS
-with the detailed router stopped after its first iteration, and its ECO stage
-was stopped in an incremental global route that had run for more than 70
-minutes. `signoff` was then run in full, both modes at every corner, on the
-final database and GDS of that build, and wrote `runs/signoff.csv`. Setup
-misses by 118.7 ps at SS only (TT and FF pass), hold by 138.3 ps on scan
-inputs, port-register skew is 133.5 ps, and the router's markers show as
-1,560 DRC violations and 1,682 shorts in LVS. Each miss stands in
-`signoff/pending`, and the causes are in `runs/route-5.rst`.
-
-The next pass, `route-6` (commit 3cfbd4d, from the same clock tree), mended
-hold at global route: 2,874 buffers took the worst hold slack on the global
-routes from −162.2 ps to −0.7 ps, and setup repair capped at 500 iterations
-ended where `route-5` ended in 27 fewer minutes. The flow's incremental global
-route after legalizing those buffers then stayed in the router's maze stage
-for 1 h 43 min and was stopped, so `make signoff` has still not run to its
-end. A trial of the global-route stage alone (`grt-1`) routed the whole block
-again after the buffers instead, and that route stopped converging with 245
-congested tiles in the fill strips. Hold mending at global route is therefore
-off (`MOB_GRT_HOLD_ROUNDS = 0`), which gives back the global-route stage of
-`route-5`. The record `runs/route-6.rst` also groups the hold misses by clock
-gate: 609 of 788 are the first fill-bus stage, where scan links from
-free-running registers enter the gated branch. The figures below come from
-the commits and runs that each row names.
+The design is **not signed off**. `make signoff` has run to its end from a
+clean checkout of commit 5a10938 (run `route-7`, 171 minutes): it built `mob`
+to the GDS, ran the ECO stage and the hand-off views, then `signoff` in full,
+both modes at every corner, and the project's own checks on the final
+database. `signoff` ends OPEN: 21 checks pass, and routing, drc, lvs, slack,
+clocks and electrical fail, each with its row in `signoff/pending`. Setup
+misses by 146.3 ps at SS only (TT and FF pass), hold by 141.5 ps, worst on
+scan inputs of the combiner behind one clock gate, port-register skew is
+136.8 ps, and the detailed router, stopped after its first iteration, leaves
+31,316 markers, which show as 1,581 DRC violations and 1,710 shorts in LVS.
+The ECO stage found 833 hold pins and 817 slew and capacitance pins, over its
+bounds of 100, and left the routed database as it was. The figures below and
+in `runs/signoff.csv` come from `route-7` unless a row names another run; the
+causes and the next changes are in `runs/route-7.rst`, and the hold misses
+are grouped by clock gate in `runs/route-6.rst`.
 
 ## RTL freeze
 
@@ -67,28 +56,28 @@ floorplan (`make check-floorplan`).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained rate, `ops_per_cycle` | at least 2.99 | 3.000 | `signoff` bench, `route-5` |
-| Load address to forwarded bytes | at most 5 cycles | 4 | `signoff` bench, `route-5` |
-| Store to alias fault | at most 4 cycles | 4 | `signoff` bench, `route-5` |
-| Line and branch coverage, all runs | 90% each | 100% of lines, 99.5% of branches (190 of 191) | `signoff` coverage, `route-5` |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff` mutants, `route-5` |
+| Sustained rate, `ops_per_cycle` | at least 2.99 | 3.000 | `signoff` bench, `route-7` |
+| Load address to forwarded bytes | at most 5 cycles | 4 | `signoff` bench, `route-7` |
+| Store to alias fault | at most 4 cycles | 4 | `signoff` bench, `route-7` |
+| Line and branch coverage, all runs | 90% each | 100% of lines, 99.5% of branches (190 of 191) | `signoff` coverage, `route-7` |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff` mutants, `route-7` |
 | Store-buffer entries | 32 to 44, nearest 48,000 cells | 38 (48,028 by the cost line) | `synth-32`, `synth-40` |
-| Cells (ceiling 96,000) | about 48,000 with clock tree and repair | 42,140 synthesized, 46,050 placed, 60,279 instances after the tree and the repairs, 5,826 of them hold buffers | `place-10`, `route-5` |
-| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −118.7 ps at SS, 1,480 of 24,003 endpoints; +17.8 ps at TT, +74.4 ps at FF; SRAM paths are estimates | `signoff` slack, `route-5` |
-| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −136.3 ps at SS, −138.3 ps at FF, on scan inputs in both modes | `signoff` slack, `route-5` |
-| SLVT share | at most 25% of cells | 8.00% on the final database | `make vt-share`, `route-5` |
-| Core utilization | 52% at the start | 52.27% at the floorplan, 58.2% routed with the tree and repair cells | `make check-floorplan`, `place-10`; `signoff` placement, `route-5` |
+| Cells (ceiling 96,000) | about 48,000 with clock tree and repair | 42,140 synthesized, 46,050 placed, 60,273 instances after the tree and the repairs at global route, 5,826 of them hold buffers | `place-10`, `route-7` |
+| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −146.3 ps at SS, 1,343 of 24,003 endpoints; +28.7 ps at TT, +84.8 ps at FF; `scan_en` max delay −12.1 ps at SS; SRAM paths are estimates | `signoff` slack, `route-7` |
+| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −141.0 ps at SS, −141.5 ps at FF (802 endpoints) in both modes, worst on the combiner's scan inputs | `signoff` slack, `route-7` |
+| SLVT share | at most 25% of cells | 8.12% on the final database | `make vt-share`, `route-7` |
+| Core utilization | 52% at the start | 52.27% at the floorplan, 58.2% routed with the tree and repair cells | `make check-floorplan`, `place-10`; `signoff` placement, `route-7` |
 | Cell area in each compare channel | at most 70% of its sites | 34.5% and 31.4% | `make check-floorplan`, `place-10` |
-| Global-route overflow | none | none, with M2 to M4 held back by 40%, 30% and 25% | `route-5` |
-| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | skew 133.5 ps at SS (129 of 7,383 port registers), insertion 436 ps at SS | `signoff` clocks, `route-5` |
-| Power at the typical corner | reported | 58.2 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-5` |
-| Slew and capacitance | Liberty's and the SDC's limits | 827 pins over the slew limit and 1 over capacitance at SS | `signoff` electrical, `route-5` |
-| Static IR drop | at most 3% per rail | 1.69% on VDD, 1.71% on VSS, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-5` |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `signoff` routing, `route-5` |
-| Router markers, DRC, LVS, antennas | none beyond a stock block's | 41,504 router markers after iteration 0; DRC 1,560 violations of 16 rules; 1,682 shorts in LVS; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-5` |
-| Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk`; `make scan-shift` flushes all 9 chains of the final database | `route-5` |
-| No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none on the final database | `make no-path`, `route-5` |
-| Control outputs known after reset, four-state | every one | all 13 known on the final netlist | `make xcheck`, `route-5` |
+| Global-route overflow | none | none, with M2 to M4 held back by 40%, 30% and 25% | `route-7` |
+| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | skew 136.8 ps at SS (113 of 7,383 port registers), insertion 436 ps at SS | `signoff` clocks, `route-7` |
+| Power at the typical corner | reported | 58.2 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-7` |
+| Slew and capacitance | Liberty's and the SDC's limits | 800 pins over the slew limit and 2 over capacitance at SS | `signoff` electrical, `route-7` |
+| Static IR drop | at most 3% per rail | 1.68% on VDD, 1.70% on VSS, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-7` |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `signoff` routing, `route-7` |
+| Router markers, DRC, LVS, antennas | none beyond a stock block's | 42,250 router markers after iteration 0, 31,316 of them read by `signoff` (6,773 shorts); DRC 1,581 violations of 16 rules; 1,710 shorts in LVS; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-7` |
+| Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk`; `make scan-shift` flushes all 9 chains of the final database | `route-7` |
+| No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none on the final database | `make no-path`, `route-7` |
+| Control outputs known after reset, four-state | every one | all 13 known on the final netlist | `make xcheck`, `route-7` |
 
 ## Closed and open
 
@@ -103,14 +92,18 @@ Closed:
   fails (`make model-bad`).
 - Placed setup timing at SS with ideal clocks, on the designed floorplan
   (`place-9`, unchanged in `place-10`).
-- On the final database of `route-5`, from a clean checkout: logic
-  equivalence, the RTL match, gate-level simulation of the final netlist,
-  crossings, structure, placement, macros, the supply grid, power, static IR
-  drop at the bumps, corners, parasitics and the constraint checks
-  (`signoff`).
-- The project's own checks on the same database: four-state reset
-  (`make xcheck`), scan shift through all nine chains, SLVT share and the
-  no-path check of design review R7 and R8, each seen to fail on its bad case.
+- `make signoff` from a clean checkout to its end (`route-7`, 171 minutes):
+  GDS, the ECO stage, the hand-off views (GDS, LEF, netlist, SDC, and SPEF
+  and Liberty for each corner, one OpenROAD run a corner), `signoff` in full
+  and the project's own checks.
+- On the final database of `route-7`: logic equivalence, the RTL match,
+  gate-level simulation of the final netlist, crossings, structure,
+  placement, macros, the supply grid, power, static IR drop at the bumps,
+  corners, parasitics and the constraint checks (`signoff`).
+- The project's own checks on the same database, run by `make signoff`:
+  four-state reset on the final netlist (`make xcheck`), scan shift through
+  all nine chains, SLVT share and the no-path check of design review R7 and
+  R8, each seen to fail on its bad case.
 - CI: `signoff run --only lock,design,bench,coverage,mutants`, the flow to
   global placement with its own stops, `signoff --early` on the placed
   database, the floorplan check and the project's own checks, each with its
@@ -118,31 +111,27 @@ Closed:
 
 Open:
 
-- Timing is not met. In `route-5` setup misses by 118.7 ps at SS, mostly on
-  bank 0's paths, whose logic lies partly over bank 1, and hold by 138.3 ps on
-  scan inputs behind one clock gate, whose registers are spread over 80 um and
-  clocked about 130 ps late. Hold was left to the ECO stage, which did not
-  finish. `runs/route-5.rst` gives the figures. On the global routes most hold
-  misses (609 of 788 at FF) are the first fill-bus stage behind its clock
-  gate, whose routed clock nets are slower than their placement estimate
-  (`runs/route-6.rst`).
-- Detailed routing stops after iteration 0, and the router leaves 41,504
+- Timing is not met. In `route-7` setup misses by 146.3 ps at SS, on bank 0's
+  paths from one `set_low` register whose fan-out crosses the bank through a
+  chain of small buffers, and hold by 141.5 ps, worst at the combiner's
+  `candidate_pointer` registers behind one clock gate, whose registers lie in
+  three groups and are clocked up to 137 ps after the mean. On the global
+  routes most hold misses (609 of 788 at FF in `route-5`) are the first
+  fill-bus stage behind its clock gate, whose routed clock nets are slower
+  than their placement estimate (`runs/route-6.rst`); on the same clock tree 1,633
+  registers are clocked over 20 ps later on the global routes than on
+  placement parasitics (`runs/route-7.rst`).
+- Detailed routing stops after iteration 0, and the router leaves 42,250
   markers, most of them on M2 to M4 and in the south strip where the fill bus
   enters. The GDS holds them, so routing, DRC and LVS fail.
-- `make signoff` has not run to its end. Up to the GDS it took 3 h 29 min from
-  a clean checkout (`route-5`); the ECO stage's incremental global route did
-  not finish in 70 minutes, so no ECO database exists and `make views` did not
-  run. The view script was run by hand on the final database of `route-5`,
-  one OpenROAD run for each corner, and wrote every view. In `route-6` hold was
-  mended at global route instead, and the incremental global route after it
-  did not finish in 1 h 43 min; in `grt-1` a full second route did not
-  converge. Hold mending at global route is now off, so the hold misses stay
-  for the sources named in `runs/route-6.rst` to be removed.
-- The ECO stage now changes the routed block only when at most 100 pins fail
-  hold and at most 100 break slew or capacitance, since any change makes the
+- The ECO stage changes the routed block only when at most 100 pins fail hold
+  and at most 100 break slew or capacitance, since any change makes the
   detailed router go over the whole block again (a trial on the `route-5`
-  database, `runs/route-6.rst`). With the misses of `route-5` it would change
-  nothing.
+  database, `runs/route-6.rst`). In `route-7` it found 833 and 817 and changed
+  nothing, so no violation has yet been fixed by it. Hold mending at global
+  route (`route-6`, `grt-1`) worked for timing, but routing its 2,880 buffers
+  did not end, so it is off, and the hold misses stay for the sources named in
+  `runs/route-7.rst` to be removed.
 - The power grid has M7 straps (about 10% of M7) besides the M8 and M9 mesh,
   to join the M6 straps to M8.
 - The `mob_eco` revision is not started.
@@ -157,9 +146,9 @@ Open:
     ignore an unknown enable instead of corrupting a word.
   - The scan shift uses the kit's RVT models with a 20 ps clock-to-output
     delay, so it is not an at-speed test.
-  - `make signoff` now runs the four-state check on the final netlist, but
-    has not yet reached that step; `route-5` ran it on the final database by
-    hand.
+  - In `route-7` the `lock` check of `signoff` read N/A, since the clone it
+    ran in had no locked limits beside it; the limits in `signoff/` are the
+    copy that it read.
 
 ## Tools
 
