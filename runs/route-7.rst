@@ -213,27 +213,84 @@ database:
    xcheck: PASS no control output was X or Z
    no-path: pass, none of 2 pairs has a path
 
-Clock arrival on the global routes
-----------------------------------
+Where the hold misses are
+-------------------------
 
-A trial on the clock-tree database of ``route-5`` (the same tree) routed it
-globally with the stage's layer settings and no repair, at three threads, and
-compared each register's clock arrival with global-route parasitics against
-placement parasitics (the platform's clock wire estimate, not M5's):
+A diagnostic OpenROAD script read the ECO stage's final database with its
+extracted parasitics and sorted the endpoints that fail hold by
+their pin, by what launches the path and by the register group that captures
+it. At the fast corner, 820 endpoints fail:
 
 .. code-block:: text
 
-   EXP placement fast: hold failing endpoints 1105 worst -37.4 ps; setup worst 199.2 ps
-   EXP global_route fast: hold failing endpoints 922 worst -145.8 ps; setup worst -269.7 ps
-   EXP clock arrival GR-placement slow: registers 7383 mean 6.7 min -51.0 max 149.4 ps (max at u_sb.combiner.candidate_pointer[5]_reg/CLK)
-   EXP slow registers later by over 20 ps: 1633
+   HOLD fast: 820 failing endpoints
+   HOLD fast   512  D from port at u_fill.stage1_data
+   HOLD fast   64  D from port at u_fill.stage1_ecc
+   HOLD fast   63  SI from reg at u_lpt.bank
+   HOLD fast   32  D from reg at u_lpt.bank
+   HOLD fast   23  D from port at u_fill.stage1_ctrl
+   HOLD fast   17  SI from reg at fill_out_data
+   HOLD fast   14  SI from reg at u_fill.stage1_data
+   HOLD fast   14  SE from port at u_fill.stage1_data
 
-So on average the routed clock is close to its estimate, but 1,633 registers
-are clocked over 20 ps later than estimated and some 50 ps earlier, and the
-combiner's registers up to 149 ps later. A second trial with
-``set_routing_layers -clock M4-M7`` gave the same global route to the
-micrometre; whether the setting reached the router was not checked, and the
-trial is not counted as a result.
+So every one of the 599 registers of the first fill-bus stage fails hold from
+its fill-bus port (512 + 64 + 23), and they are 73% of the misses. Their
+minimum input delay is 0 ps from the tree's mean arrival, so each fails by
+as much as its register is clocked after the mean, less its path. At slow,
+631 endpoints fail, 513 of them the same stage from its ports.
+
+Clock arrival on the global routes
+----------------------------------
+
+A trial on the clock-tree database of ``route-5`` (the same tree as this
+run's) routed it globally with the stage's layer settings and no repair, at
+three threads, and compared each register's clock arrival with global-route
+parasitics against placement parasitics: with clock wires estimated on M5,
+as the clock-tree stage and its hold repair estimate them, and with the
+platform's clock wire estimate. Means are over the registers of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Later on the routes than the M5 estimate, slow / fast
+     - Later than the platform's estimate, slow / fast
+   * - all 7,383 of ``clk``
+     - 29.8 / 19.7 ps (−3.4 to 175.3 at slow)
+     - 2.1 / −17.0 ps (−55.4 to 145.3 at slow)
+   * - first fill-bus stage, 599
+     - 68.6 / 50.1 ps (66.0 to 103.2 at slow)
+     - 52.1 / 23.8 ps
+   * - write combiner, 748
+     - 40.1 / 28.6 ps
+     - 6.5 / −13.2 ps
+   * - both banks, 2,181
+     - 37.0 / 26.3 ps
+     - 14.1 / −6.0 ps
+
+So the first fill-bus stage is clocked about 39 ps (slow) and 30 ps (fast)
+later against the mean on the routes than the clock-tree stage saw. The shift
+is almost the same for all 599 registers, and one path shows where it is
+(``fill_in_data[191]`` to ``stage1_data[191]``, fast corner, on the
+trial's global routes): the net from the leaf buffer ``clkbuf_leaf_60`` (at x = 64.1,
+y = 13.8 um) to the fill gate's balancing delay cell beside the gate
+(x = 106.7, y = 8.1 um) runs along the south strip below the SRAM columns.
+Its estimate is 11.8 fF and 20.2 ps to the delay cell's output; on the global
+routes it carries 33.7 fF, and the same step takes 65.1 ps. The hold slack of
+that path goes from +16.6 ps to −32.9 ps. The south strip is where the fill
+bus enters and where the detailed router's markers gather, and on the routes
+the net carries nearly three times its estimated capacitance, so it is
+routed well beyond its half-perimeter of 57 um; whether by a detour or by a
+climb to the upper layers was not looked at. The 8 ps hold margin of the clock-tree
+repair cannot cover such a shift. The platform's estimate is closer on the
+mean but leaves the fill stage 50 ps late against it, so a change of estimate
+alone would not remove these misses. With placement parasitics and the
+platform's estimate the same tree fails hold on 1,146 endpoints by 39.3 ps at
+most at fast; on the global routes 922 fail, by 145.8 ps at most, and the
+combiner's ``candidate_pointer[5]`` is the latest register, 145.3 ps after
+its estimate. Another trial with ``set_routing_layers -clock M4-M7`` gave the
+same global route to the micrometre; whether the setting reached the router
+was not checked, and the trial is not counted as a result.
 
 Next pass
 ---------
@@ -241,8 +298,15 @@ Next pass
 * Keep the combiner's registers together, or give its gate a clone for each
   of its three groups: its leaf nets set the worst hold, port skew and clock
   slew.
+* Keep the first fill-bus stage's clock path off the congested south strip,
+  or route it before the signals: the tree's net from ``clkbuf_leaf_60`` to
+  the fill gate's delay cell carries nearly three times its estimated
+  capacitance on the routes and makes all 599 of the stage's input-port hold
+  misses. Its tree-side buffer could sit beside the gate, or the clock nets
+  could be routed first with a rule of their own.
 * Stitch the scan chains within each clock branch first, so that fewer links
-  run between branches that drift apart on the routes.
+  run between branches that drift apart on the routes (140 scan-input
+  misses at FF).
 * Bank 0's worst setup paths start at one ``set_low`` register whose fan-out
   crosses the bank through a chain of small buffers; keep bank 0's logic
   beside its SRAMs with a placement region.
@@ -253,5 +317,8 @@ Unchecked
 * The ECO stage changed nothing, so the "last violations fixed by ECO" step
   has not been exercised on this database; its hold and slew paths ran only
   in the earlier trials.
+* The hold sort, the clock-arrival comparison and the path on the global
+  routes above come from diagnostic OpenROAD scripts that are not kept in the
+  repository; they measured, and are not checks.
 * The run's own clone had no locked limits beside it, so ``signoff`` compared
   none (N/A); the limits in ``signoff/`` are the copy it read.

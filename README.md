@@ -115,12 +115,12 @@ Open:
   paths from one `set_low` register whose fan-out crosses the bank through a
   chain of small buffers, and hold by 141.5 ps, worst at the combiner's
   `candidate_pointer` registers behind one clock gate, whose registers lie in
-  three groups and are clocked up to 137 ps after the mean. On the global
-  routes most hold misses (609 of 788 at FF in `route-5`) are the first
-  fill-bus stage behind its clock gate, whose routed clock nets are slower
-  than their placement estimate (`runs/route-6.rst`); on the same clock tree 1,633
-  registers are clocked over 20 ps later on the global routes than on
-  placement parasitics (`runs/route-7.rst`).
+  three groups and are clocked up to 137 ps after the mean. 599 of the 820
+  hold misses at FF are the first fill-bus stage's registers, loaded from
+  their ports: on the routes one clock net ahead of that stage's gate, along
+  the south strip, carries nearly three times its estimated capacitance, and
+  the stage is clocked about 30 ps later against the mean than the clock-tree
+  repair saw (`runs/route-7.rst`).
 - Detailed routing stops after iteration 0, and the router leaves 42,250
   markers, most of them on M2 to M4 and in the south strip where the fill bus
   enters. The GDS holds them, so routing, DRC and LVS fail.
