@@ -271,20 +271,21 @@ platform's clock wire estimate. Means are over the registers of each group:
 So the first fill-bus stage is clocked about 39 ps (slow) and 30 ps (fast)
 later against the mean on the routes than the clock-tree stage saw. The shift
 is almost the same for all 599 registers, and one path shows where it is
-(``fill_in_data[191]`` to ``stage1_data[191]``, fast corner, on the
-trial's global routes): the net from the leaf buffer ``clkbuf_leaf_60`` (at x = 64.1,
+(``fill_in_data[191]`` to ``stage1_data[191]``, fast corner, on the trial's
+global routes). The net from the leaf buffer ``clkbuf_leaf_60`` (x = 64.1,
 y = 13.8 um) to the fill gate's balancing delay cell beside the gate
-(x = 106.7, y = 8.1 um) runs along the south strip below the SRAM columns.
-Its estimate is 11.8 fF and 20.2 ps to the delay cell's output; on the global
-routes it carries 33.7 fF, and the same step takes 65.1 ps. The hold slack of
-that path goes from +16.6 ps to −32.9 ps. The south strip is where the fill
-bus enters and where the detailed router's markers gather, and on the routes
-the net carries nearly three times its estimated capacitance, so it is
-routed well beyond its half-perimeter of 57 um; whether by a detour or by a
-climb to the upper layers was not looked at. The 8 ps hold margin of the clock-tree
-repair cannot cover such a shift. The platform's estimate is closer on the
-mean but leaves the fill stage 50 ps late against it, so a change of estimate
-alone would not remove these misses. With placement parasitics and the
+(x = 106.7, y = 8.1 um) lies in the south strip below the SRAM columns, where
+the fill bus enters and the detailed router's markers gather. Its estimate
+is 11.8 fF and 20.2 ps to the delay cell's output; on the global routes it
+carries 33.7 fF, the same step takes 65.1 ps, and the path's hold slack goes
+from +16.6 ps to −32.9 ps. The net's route guides (read from the trial's
+database) show why: from the leaf buffer the route climbs to M5 and runs
+north over the SRAM columns to y = 77 um on M5 to M7, then back south on M5
+to the gate at y = 8 um, about 180 um of wire for a half-perimeter of 57 um.
+The 8 ps hold margin of the clock-tree repair cannot cover such a shift.
+The platform's estimate is closer on the mean but leaves the fill stage
+50 ps late against it, so a change of estimate alone would not remove these
+misses. With placement parasitics and the
 platform's estimate the same tree fails hold on 1,146 endpoints by 39.3 ps at
 most at fast; on the global routes 922 fail, by 145.8 ps at most, and the
 combiner's ``candidate_pointer[5]`` is the latest register, 145.3 ps after
@@ -298,12 +299,13 @@ Next pass
 * Keep the combiner's registers together, or give its gate a clone for each
   of its three groups: its leaf nets set the worst hold, port skew and clock
   slew.
-* Keep the first fill-bus stage's clock path off the congested south strip,
-  or route it before the signals: the tree's net from ``clkbuf_leaf_60`` to
+* Keep the first fill-bus stage's clock path short on the routes, for
+  example by routing the clock nets before the signals or by placing the
+  tree's buffer beside the gate, since the global router sent it on a detour
+  over the SRAM columns: the tree's net from ``clkbuf_leaf_60`` to
   the fill gate's delay cell carries nearly three times its estimated
   capacitance on the routes and makes all 599 of the stage's input-port hold
-  misses. Its tree-side buffer could sit beside the gate, or the clock nets
-  could be routed first with a rule of their own.
+  misses.
 * Stitch the scan chains within each clock branch first, so that fewer links
   run between branches that drift apart on the routes (140 scan-input
   misses at FF).
@@ -317,8 +319,8 @@ Unchecked
 * The ECO stage changed nothing, so the "last violations fixed by ECO" step
   has not been exercised on this database; its hold and slew paths ran only
   in the earlier trials.
-* The hold sort, the clock-arrival comparison and the path on the global
-  routes above come from diagnostic OpenROAD scripts that are not kept in the
+* The hold sort, the clock-arrival comparison, the path and the route
+  guides on the global routes above come from diagnostic OpenROAD scripts that are not kept in the
   repository; they measured, and are not checks.
 * The run's own clone had no locked limits beside it, so ``signoff`` compared
   none (N/A); the limits in ``signoff/`` are the copy it read.

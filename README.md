@@ -117,8 +117,9 @@ Open:
   `candidate_pointer` registers behind one clock gate, whose registers lie in
   three groups and are clocked up to 137 ps after the mean. 599 of the 820
   hold misses at FF are the first fill-bus stage's registers, loaded from
-  their ports: on the routes one clock net ahead of that stage's gate, along
-  the south strip, carries nearly three times its estimated capacitance, and
+  their ports: on the routes one clock net ahead of that stage's gate, in
+  the south strip, takes a detour north over the SRAM columns with nearly
+  three times its estimated capacitance, and
   the stage is clocked about 30 ps later against the mean than the clock-tree
   repair saw (`runs/route-7.rst`).
 - Detailed routing stops after iteration 0, and the router leaves 42,250
