@@ -273,6 +273,26 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 40,758 markers after iteration 0
      - 
      - 
+   * - ``route-9``
+     - 145e557
+     - ``make signoff`` from a clean clone beside the locked limits (83 minutes); ``clocks`` passes
+     - −302.6
+     - −69,180
+     - −38.4
+     - none
+     - 39,859 markers after iteration 0, DRC 1,465
+     - 7,822.7
+     - 53,725 placed
+   * - ``grt-4``
+     - 145e557 with region densities 0.35
+     - global route with larger placement-region boxes (stopped)
+     - 
+     - 
+     - 
+     - 4 after 50 extra iterations
+     - 
+     - 
+     - 56,105 nets
 
 Runs on the working tree of commit 8d3bce8 (``synth-32`` to ``place-4``) carry
 the flow, constraint and RTL changes that their records describe. From
@@ -296,6 +316,10 @@ hold buffers.
 mending at global route off; it ran to its end in 171 minutes, and its
 figures replace those of ``route-5`` in ``runs/signoff.csv`` and
 ``signoff/pending``.
+``route-9`` is ``make signoff`` from a clean clone of commit 145e557 beside
+the locked limits; its figures replace those of ``route-7`` in
+``runs/signoff.csv`` and ``signoff/pending``. ``grt-4`` tries larger
+placement-region boxes at global route.
 The RTL is frozen at commit 6685315.
 ``markers-1`` is no run of the flow: it maps the detailed-route markers of
 ``route-7`` against cell density, pin density and wire use in 10 um bins

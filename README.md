@@ -28,26 +28,21 @@ collision rules in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` from a clean
-checkout is `route-7` (commit 5a10938, 171 minutes): it built `mob` to the
-GDS, ran the ECO stage and the hand-off views, then `signoff` in full, both
-modes at every corner, and the project's own checks on the final database.
-`signoff` ended OPEN: 21 checks pass, and routing, drc, lvs, slack, clocks and
-electrical fail, each with its row in `signoff/pending`. The figures below
-and in `runs/signoff.csv` come from `route-7` unless a row names another run.
+The design is **not signed off**. The last `make signoff` is `route-9`
+(commit 145e557, clean clone placed beside the locked limits, 83 minutes):
+it built `mob` to the GDS with the flow of commit 2542dd2 (clock gates cloned
+by span, scan chains stitched gate by gate, slew and capacitance repaired to
+20% under the limits), ran the ECO stage and the hand-off views, `signoff` in
+full and the project's own checks on the final database. `lock` compared the
+locked limits and passed. `clocks` now passes (port-register skew 53.8 ps
+against 62.5, clock-pin slew 26 ps, insertion 398 ps at SS), so its pending
+row was removed, and the other rows of `signoff/pending` carry the `route-9`
+figures. Routing, drc, lvs, slack and electrical stay open, since detailed
+routing still stops after iteration 0 (39,859 markers). The figures below and
+in `runs/signoff.csv` come from `route-9` unless a row names another run.
 
-Since `route-7` the flow clones every clock gate whose registers span more
-than 40 um, stitches the scan chains gate by gate, repairs slew and
-capacitance to 20% under the limits and again after setup repair, and holds
-`scan_en` at 0 in functional sign-off (commit 2542dd2). Judged at global
-route (`grt-2`), hold went from −162.3 to −38.5 ps, setup from −69.6 to
-−44.0 ps, and every register's clock arrival now lies within −38 and +57 ps
-of the mean, against +154 ps before. No `make signoff` has run with these
-changes yet, so `signoff/pending` still gives the `route-7` figures. Detailed
-routing of `grt-2` without an iteration cap (`route-8`) left 40,758 markers
-after iteration 0 and took 18 minutes for each tenth of iteration 1, so it was
-stopped. Lower density in the placement regions together with M6 derated
-(`grt-3`) did not converge in global routing.
+Larger placement-region boxes (flops at 35% in place of 50%, `grt-4`) did
+not help: global wire grew 11%, and global routing ended with overflow.
 
 ## RTL freeze
 
@@ -70,18 +65,18 @@ floorplan (`make check-floorplan`).
 | Die area (locked goal) | at most 26,300 um² | 26,275 um² (204.88 x 128.25 um) | `make check-floorplan`, `place-10` |
 | Store-buffer entries | 32 to 44, nearest 48,000 cells | 38 (48,028 by the cost line) | `synth-32`, `synth-40` |
 | Cells (ceiling 96,000) | about 48,000 with clock tree and repair | 42,140 synthesized, 46,050 placed, 60,273 instances after the tree and the repairs at global route, 5,826 of them hold buffers | `place-10`, `route-7` |
-| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −146.3 ps at SS, 1,343 of 24,003 endpoints; +28.7 ps at TT, +84.8 ps at FF; `scan_en` max delay −12.1 ps at SS; SRAM paths are estimates | `signoff` slack, `route-7` |
-| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −141.0 ps at SS, −141.5 ps at FF (802 endpoints) in both modes, worst on the combiner's scan inputs | `signoff` slack, `route-7` |
+| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −302.6 ps at SS, 1,048 of 16,413 endpoints, on nets routed only to iteration 0 (−52.0 ps at global route); −40.3 ps at TT, +114.0 ps at FF; `scan_en` max delay met; SRAM paths are estimates | `signoff` slack, `route-9` |
+| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −32.8 ps at SS, −38.4 ps at FF (594 endpoints) in both modes, worst at the fill inputs into fill stage 1 | `signoff` slack, `route-9` |
 | SLVT share | at most 25% of cells | 8.12% on the final database | `make vt-share`, `route-7` |
 | Core utilization | 52% at the start | 52.27% at the floorplan, 58.2% routed with the tree and repair cells | `make check-floorplan`, `place-10`; `signoff` placement, `route-7` |
 | Cell area in each compare channel | at most 70% of its sites | 34.5% and 31.4% | `make check-floorplan`, `place-10` |
 | Global-route overflow | none | none, with M2 to M4 held back by 40%, 30% and 25% | `route-7` |
-| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | skew 136.8 ps at SS (113 of 7,383 port registers), insertion 436 ps at SS | `signoff` clocks, `route-7` |
+| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | port-register skew 53.8 ps at SS, clock-pin slew 26 ps, insertion 398 ps at SS (passes) | `signoff` clocks, `route-9` |
 | Power at the typical corner | reported | 58.2 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-7` |
-| Slew and capacitance | Liberty's and the SDC's limits | 800 pins over the slew limit and 2 over capacitance at SS | `signoff` electrical, `route-7` |
+| Slew and capacitance | Liberty's and the SDC's limits | 192 pins over the slew limit and 1 over capacitance at SS | `signoff` electrical, `route-9` |
 | Static IR drop | at most 3% per rail | 1.68% on VDD, 1.70% on VSS, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-7` |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `signoff` routing, `route-7` |
-| Router markers, DRC, LVS, antennas | none beyond a stock block's | 42,250 router markers after iteration 0, 31,316 of them read by `signoff` (6,773 shorts); DRC 1,581 violations of 16 rules; 1,710 shorts in LVS; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-7` |
+| Router markers, DRC, LVS, antennas | none beyond a stock block's | 39,859 router markers after iteration 0, 29,325 of them read by `signoff`; DRC 1,465 violations; 1,714 shorts in LVS; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-9` |
 | Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk`; `make scan-shift` flushes all 9 chains of the final database | `route-7` |
 | No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none on the final database | `make no-path`, `route-7` |
 | Control outputs known after reset, four-state | every one | all 13 known on the final netlist | `make xcheck`, `route-7` |
