@@ -283,6 +283,16 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 39,859 markers after iteration 0, DRC 1,465
      - 7,822.7
      - 53,725 placed
+   * - ``route-10``
+     - d8be014
+     - ``make signoff`` from a clean clone beside the locked limits (101 minutes); SIGNOFF OPEN
+     - −184.2
+     - −19,700
+     - −22.8
+     - none
+     - 40,158 markers after iteration 0, DRC 1,322
+     - 7,822.8
+     - 53,707 placed
    * - ``grt-4``
      - 145e557 with region densities 0.35
      - global route with larger placement-region boxes (stopped)
@@ -320,6 +330,10 @@ figures replace those of ``route-5`` in ``runs/signoff.csv`` and
 the locked limits; its figures replace those of ``route-7`` in
 ``runs/signoff.csv`` and ``signoff/pending``. ``grt-4`` tries larger
 placement-region boxes at global route.
+``route-10`` is ``make signoff`` from a clean clone of commit d8be014, the
+flow of ``route-9`` rebuilt; its figures replace those of ``route-9`` in
+``runs/signoff.csv`` and ``signoff/pending``, and its database is the start
+of the ECO stage.
 The RTL is frozen at commit 6685315.
 ``markers-1`` is no run of the flow: it maps the detailed-route markers of
 ``route-7`` against cell density, pin density and wire use in 10 um bins

@@ -10,9 +10,9 @@ two-line write combiner to the L1 as 512-bit line writes, and the front end's
 level in ASAP7 at 800 MHz with 19 SRAM macros (16 `fakeram7_128x64` way
 memories and 3 `fakeregfile_64x64` store-data copies).
 
-![Routed layout of mob, run route-7](runs/route-7-layout.png)
+![Routed layout of mob, run route-10](runs/route-10-layout.png)
 
-*Final database of run `route-7`, drawn by `flow/final_image.tcl` (the
+*Final database of run `route-10` (commit d8be014), drawn by `flow/final_image.tcl` (the
 script of `make layout-image`) without the signal wires: 16 way SRAMs in four
 columns at the centre and the three store-data copies west and east (outlines),
 store-buffer entries (green) beside the west copies, set state (yellow) at the
@@ -28,18 +28,18 @@ collision rules in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` is `route-9`
-(commit 145e557, clean clone placed beside the locked limits, 83 minutes):
-it built `mob` to the GDS with the flow of commit 2542dd2 (clock gates cloned
-by span, scan chains stitched gate by gate, slew and capacitance repaired to
-20% under the limits), ran the ECO stage and the hand-off views, `signoff` in
-full and the project's own checks on the final database. `lock` compared the
-locked limits and passed. `clocks` now passes (port-register skew 53.8 ps
-against 62.5, clock-pin slew 26 ps, insertion 398 ps at SS), so its pending
-row was removed, and the other rows of `signoff/pending` carry the `route-9`
-figures. Routing, drc, lvs, slack and electrical stay open, since detailed
-routing still stops after iteration 0 (39,859 markers). The figures below and
-in `runs/signoff.csv` come from `route-9` unless a row names another run.
+The design is **not signed off**. The last `make signoff` is `route-10`
+(commit d8be014, clean clone placed beside the locked limits, 101 minutes):
+it built `mob` to the GDS with the flow of commit 2542dd2, ran the ECO stage
+and the hand-off views, `signoff` in full and the project's own checks on the
+final database. `signoff` ended SIGNOFF OPEN: `lock` compared the locked
+limits and passed, 23 checks pass, and routing, drc, lvs, slack and
+electrical fail only as listed in `signoff/pending`, since detailed routing
+still stops after iteration 0 (40,158 markers). The figures below and in
+`runs/signoff.csv` come from `route-10` unless a row names another run.
+`route-9`, the same flow built before, read −302.6 ps of setup where
+`route-10` reads −184.2 ps, so the routed setup figure follows the unfinished
+routing more than the design.
 
 Larger placement-region boxes (flops at 35% in place of 50%, `grt-4`) did
 not help: global wire grew 11%, and global routing ended with overflow.
@@ -65,18 +65,18 @@ floorplan (`make check-floorplan`).
 | Die area (locked goal) | at most 26,300 um² | 26,275 um² (204.88 x 128.25 um) | `make check-floorplan`, `place-10` |
 | Store-buffer entries | 32 to 44, nearest 48,000 cells | 38 (48,028 by the cost line) | `synth-32`, `synth-40` |
 | Cells (ceiling 96,000) | about 48,000 with clock tree and repair | 42,140 synthesized, 46,050 placed, 60,273 instances after the tree and the repairs at global route, 5,826 of them hold buffers | `place-10`, `route-7` |
-| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −302.6 ps at SS, 1,048 of 16,413 endpoints, on nets routed only to iteration 0 (−52.0 ps at global route); −40.3 ps at TT, +114.0 ps at FF; `scan_en` max delay met; SRAM paths are estimates | `signoff` slack, `route-9` |
-| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −32.8 ps at SS, −38.4 ps at FF (594 endpoints) in both modes, worst at the fill inputs into fill stage 1 | `signoff` slack, `route-9` |
-| SLVT share | at most 25% of cells | 8.12% on the final database | `make vt-share`, `route-7` |
+| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −184.2 ps at SS, 447 of 16,413 endpoints, on nets routed only to iteration 0 (−21.9 ps at global route); +56.9 ps at TT, +132.3 ps at FF; `scan_en` max delay met; SRAM paths are estimates | `signoff` slack, `route-10` |
+| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −11.5 ps at SS, −22.8 ps at FF (440 endpoints) in both modes, worst at the load address inputs | `signoff` slack, `route-10` |
+| SLVT share | at most 25% of cells | 8.71% on the final database | `make vt-share`, `route-10` |
 | Core utilization | 52% at the start | 52.27% at the floorplan, 58.2% routed with the tree and repair cells | `make check-floorplan`, `place-10`; `signoff` placement, `route-7` |
 | Cell area in each compare channel | at most 70% of its sites | 34.5% and 31.4% | `make check-floorplan`, `place-10` |
 | Global-route overflow | none | none, with M2 to M4 held back by 40%, 30% and 25% | `route-7` |
-| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | port-register skew 53.8 ps at SS, clock-pin slew 26 ps, insertion 398 ps at SS (passes) | `signoff` clocks, `route-9` |
-| Power at the typical corner | reported | 58.2 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-7` |
-| Slew and capacitance | Liberty's and the SDC's limits | 192 pins over the slew limit and 1 over capacitance at SS | `signoff` electrical, `route-9` |
-| Static IR drop | at most 3% per rail | 1.68% on VDD, 1.70% on VSS, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-7` |
+| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | port-register skew 61.3 ps at SS, clock-pin slew 30 ps, insertion 398 ps at SS (passes) | `signoff` clocks, `route-10` |
+| Power at the typical corner | reported | 58.6 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-10` |
+| Slew and capacitance | Liberty's and the SDC's limits | 163 pins over the slew limit at SS, 94 at FF, none over capacitance | `signoff` electrical, `route-10` |
+| Static IR drop | at most 3% per rail | 1.79%, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-10` |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `signoff` routing, `route-7` |
-| Router markers, DRC, LVS, antennas | none beyond a stock block's | 39,859 router markers after iteration 0, 29,325 of them read by `signoff`; DRC 1,465 violations; 1,714 shorts in LVS; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-9` |
+| Router markers, DRC, LVS, antennas | none beyond a stock block's | 40,158 router markers after iteration 0, 29,692 of them read by `signoff`; DRC 1,322 violations; 1,658 shorts in LVS; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-10` |
 | Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk`; `make scan-shift` flushes all 9 chains of the final database | `route-7` |
 | No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none on the final database | `make no-path`, `route-7` |
 | Control outputs known after reset, four-state | every one | all 13 known on the final netlist | `make xcheck`, `route-7` |
