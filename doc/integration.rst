@@ -196,14 +196,14 @@ Power
 
 At full rate the 16 way SRAMs take 2.0 mW each and the three data copies
 1.5 mW each, 36.5 mW in all (estimates). The sign-off power run of
-``route-7``, with the bench's workload activity at the typical corner, gives
-58.2 mW for the block, 36.6 mW of it in the macros. Both macro figures rest on
+``route-10``, with the bench's workload activity at the typical corner, gives
+58.6 mW for the block, 36.6 mW of it in the macros. Both macro figures rest on
 the specification's estimates, since the SRAM views are typical-only.
 
 The static IR drop within the block must stay within 3% of the supply on each
 rail, with the mesh fed at the bump points on M9 listed in
-``signoff/mob_bumps.toml``. In ``route-7`` it is 1.68% on VDD and 1.70% on VSS
-at that power. That is the block's share only, and the chip's own drop from
+``signoff/mob_bumps.toml``. In ``route-10`` the worst rail drops 1.79%
+(12.5 mV) at that power, an estimate for the same reason. That is the block's share only, and the chip's own drop from
 the bumps to the supply adds to it, so the chip budget must leave the block
 3% and count its own drop on top.
 
@@ -230,7 +230,27 @@ Hand-off views
 --------------
 
 The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, one
-file for each mode. ``make synth`` writes the synthesized netlist and
-``make place`` the placed database under ``build/``. The Makefile has no
-targets yet for GDS, LEF, Liberty, the routed netlist or SPEF, so none of these
-views is built yet.
+file for each mode. ``make views`` writes the hand-off views of ``mob`` from
+the final database into ``build/flow/base/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mob.gds``
+     - layout, with the macros as abstracts (the kit's SRAM views have no layout)
+   * - ``mob.lef``
+     - abstract with pins and blockages
+   * - ``mob.v``
+     - routed netlist without fill and tap cells
+   * - ``mob_slow.lib``, ``mob_fast.lib``
+     - timing model at SS and FF, each written in a run that loads its own corner alone
+   * - ``mob_slow.spef``, ``mob_fast.spef``
+     - extracted parasitics
+   * - ``mob.sdc``
+     - functional-mode constraints as the tool resolved them, without driving cells
+
+Note that the views carry the block as it stands, with the misses listed in
+the README, and that only the functional mode's constraints are written out
+as resolved. The shift mode's are ``constraints/shift.sdc`` as they stand.
