@@ -8,6 +8,7 @@ import hashlib
 import os
 import random
 import re
+import signal
 import subprocess
 import sys
 import tempfile
@@ -484,7 +485,7 @@ class Prover:
         self.timeout = timeout
         self.jobs = jobs
         self.batch = batch
-        self.sat_timeout = 10
+        self.sat_timeout = 60
         self.runs = 0
         self.lock = threading.Lock()
 
@@ -568,52 +569,53 @@ class Prover:
                 out.write("\n".join(declarations) + "\n")
                 out.write("".join(f"  wire {name};\n" for name in sorted(wires)))
                 out.write("\n".join(cells + outputs) + "\nendmodule\n")
-        # Prove the whole batch at once first, and each point alone only when that fails
-        proved, failed = [], []
-        if self.run_sat(run, "all", miter, [list(range(len(pairs)))])[0]:
-            proved = list(pairs)
+        # Prove the whole batch at once, and split it in halves where that fails
+        if self.run_cec(run, miter):
+            proved, failed = list(pairs), []
+        elif len(pairs) == 1:
+            proved, failed = [], list(pairs)
         else:
-            results = self.run_sat(run, "each", miter, [[index] for index in range(len(pairs))])
-            for pair, result in zip(pairs, results):
-                (proved if result else failed).append(pair)
-        if run % 10 == 0:
-            report(f"proof {run} done")
+            half = len(pairs) // 2
+            first = self.prove_batch(pairs[:half], patch)
+            second = self.prove_batch(pairs[half:], patch)
+            proved, failed = first[0] + second[0], first[1] + second[1]
         return proved, failed
 
-    def run_sat(self, run, label, miter, groups):
-        """Result of a yosys proof for each group of outputs; a time-out or a counterexample is False"""
-        script = os.path.join(self.workdir, f"proof{run}_{label}.ys")
+    def run_cec(self, run, miter):
+        """True when ABC proves every output pair of the miter equal; a time-out or a difference is False"""
+        script = os.path.join(self.workdir, f"proof{run}.ys")
+        aiger = os.path.join(self.workdir, f"proof{run}.aig")
         with open(script, "w") as out:
             for path in self.liberty:
                 out.write(f"read_liberty -ignore_miss_func {path}\n")
             out.write(f"read_verilog {miter}\n")
-            out.write("hierarchy -check\nflatten gold gate\n")
-            out.write("miter -equiv -flatten -make_outputs gold gate miter\nhierarchy -top miter\nopt_clean\n")
-            for group in groups:
-                proves = " ".join(f"-prove gold_o{index} gate_o{index}" for index in group)
-                out.write(f"sat {proves} -timeout {self.sat_timeout * len(group)} miter\n")
-        log = os.path.join(self.workdir, f"proof{run}_{label}.log")
-        try:
-            subprocess.run(["yosys", "-q", "-l", log, "-s", script], stdout=subprocess.DEVNULL,
-                           stderr=subprocess.STDOUT, timeout=self.timeout, check=True)
-        except subprocess.TimeoutExpired:
-            report(f"proof {run}: no answer in {self.timeout} s, so every point in it stays unproved")
-            return [False] * len(groups)
-        except subprocess.CalledProcessError as error:
-            raise EcoError(f"yosys failed on proof {run} (status {error.returncode}), see {log}")
+            out.write("hierarchy -check\nflatten gold gate\nmiter -equiv -flatten gold gate miter\n")
+            out.write(f"hierarchy -top miter\ntechmap\nopt -fast\naigmap\nopt_clean\nwrite_aiger {aiger}\n")
+        log = os.path.join(self.workdir, f"proof{run}.log")
+        self.run_tool(run, ["yosys", "-q", "-l", log, "-s", script], log)
+        self.run_tool(run, ["yosys-abc", "-c", f"&r {aiger}; &cec -m -T {self.sat_timeout}"], log, append=True)
         with open(log) as full:
-            runs = full.read().split("Executing SAT pass")[1:]
-        if len(runs) != len(groups):
-            raise EcoError(f"proof {run}: yosys ran {len(runs)} proofs of {len(groups)}, see {log}")
-        results = []
-        for text in runs:
-            if "SAT proof finished - no model found: SUCCESS!" in text:
-                results.append(True)
-            elif "SAT proof finished - model found: FAIL!" in text or "timeout" in text.lower():
-                results.append(False)
-            else:
-                raise EcoError(f"proof {run}: cannot read the result of a proof, see {log}")
-        return results
+            text = full.read()
+        if "Networks are equivalent" in text:
+            return True
+        if "Networks are NOT EQUIVALENT" in text or "Networks are UNDECIDED" in text or "TIMEOUT" in text:
+            return False
+        raise EcoError(f"proof {run}: cannot read the result, see {log}")
+
+    def run_tool(self, run, command, log, append=False):
+        # The yosys wrapper starts the tool as a child, so a time-out stops the whole process group
+        with open(log, "a" if append else "w") as out:
+            process = subprocess.Popen(command, stdout=out if append else subprocess.DEVNULL,
+                                       stderr=subprocess.STDOUT, start_new_session=True)
+            try:
+                status = process.wait(timeout=self.timeout)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                out.write(f"\nTIMEOUT after {self.timeout} s\n")
+                return
+        if status != 0:
+            raise EcoError(f"{command[0]} failed on proof {run} (status {status}), see {log}")
 
 
 # Cone copy
@@ -962,7 +964,7 @@ def main():
     parser.add_argument("--out", required=True, help="patch file to write")
     parser.add_argument("--work", help="folder for the proof files")
     parser.add_argument("--layout", help="netlist of the base layout, whose nets alone may be cut points")
-    parser.add_argument("--timeout", type=int, default=900, help="seconds for each proof run")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool run of a proof")
     parser.add_argument("--jobs", type=int, default=4, help="proof runs at a time")
     parser.add_argument("--batch", type=int, default=300, help="most points in one proof run")
     args = parser.parse_args()

@@ -3,17 +3,32 @@ name = "mob_eco"
 design = "eco/design.json"
 patience = 4
 
-# Flow run and variant that hold the layout; the synthesized netlist comes from the run that placed it
+# Flow run and variant that hold the layout; the synthesized netlist is the patched RTL's own run
 [vars]
 place = "base"
 run = "base"
-variant = "base_eco"
+variant = "mob_eco"
 stage = "6_final"
+start = "base_eco"
 
 [files]
-synth = "build/flow/$place/results/asap7/mob/base/1_synth.v"
+synth = "build/flow/eco/results/asap7/mob/mob_eco/1_synth.v"
 odb = "build/flow/$run/results/asap7/mob/$variant/$stage.odb"
 gds = "build/flow/$run/results/asap7/mob/$variant/6_final.gds"
+
+# The layout is the routed base with the changed cones patched in
+# Placement is not kept, since base logic that the change leaves without loads is removed.
+[frozen]
+start = "build/flow/$run/results/asap7/mob/$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["*snoop_mask*_reg", "byte_check_en_reg", "request_wdata?0?_reg"]
+reason = "the 18 flops that the revision adds (the snoop masks of both banks, the CTRL byte check and the captured write data bit 0) hang on existing clock leaves as new sinks"
+
+# Cells added and moved by the patch, together
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 300
 
 [[mode]]
 name = "func"

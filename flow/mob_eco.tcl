@@ -1,0 +1,518 @@
+# ECO revision layout of mob
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(MOB_FLOW)/plan.tcl
+source $::env(MOB_FLOW)/cts_hold.tcl
+
+# Load the routed base database with its extracted parasitics at each corner
+set source $::env(MOB_ECO_BASE)
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source/6_final.odb
+read_sdc $source/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set started [clock seconds]
+
+# Worst setup and hold slack from the way SRAM outputs into the bank fault registers, where the hit fold ends
+proc mob_fold_slack {label} {
+  set rams [get_cells -filter "ref_name == fakeram7_128x64" *]
+  set outputs [get_pins -of_objects $rams -filter "direction == output"]
+  set folds {}
+  foreach cell [get_cells *] {
+    if {[regexp {u_bank\.fault\S*_reg$} [get_full_name $cell]]} {
+      lappend folds {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  foreach corner $::env(CORNERS) {
+    set figures {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -from $outputs -to $folds -path_delay $delay -scenes $corner -group_path_count 1]
+      if {[llength $paths] == 0} {
+        utl::error FLW 970 "No path from the way SRAM outputs to the fault registers at $corner."
+      }
+      lappend figures [sta::time_sta_ui [[lindex $paths 0] slack]]
+    }
+    puts [format "ECO fold slack %s: %-5s setup %7.1f ps  hold %7.1f ps  (%d SRAM pins, %d fault register inputs)" \
+      $label $corner {*}$figures [llength $outputs] [llength $folds]]
+  }
+}
+
+proc mob_report_corners {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO %s: %-5s setup %8.1f ps (total %10.1f)  hold %8.1f ps (total %10.1f)" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# Placement and pins of every instance, to find what the change touched
+proc mob_snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $state
+}
+
+mob_fold_slack before
+mob_report_corners before
+
+# Start the incremental global route
+# The global router gets the layer adjustments of the global-route stage, as in the repair of the base.
+remove_fillers
+set before [mob_snapshot]
+foreach {layer adjustment} $::env(MOB_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Net of a patch reference: a base net by name, a new net, or the net on a base pin or port
+proc mob_patch_net {reference} {
+  set block [ord::get_db_block]
+  if {[regexp {^@port/(.+)$} $reference -> port]} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 971 "Port $port of the patch has no net in the base database."
+    }
+    return [$bterm getNet]
+  }
+  if {[regexp {^@(.+)/([^/]+)$} $reference -> name pin]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+      utl::error FLW 972 "Pin $name/$pin of the patch has no net in the base database."
+    }
+    return [[$inst findITerm $pin] getNet]
+  }
+  set net [$block findNet $reference]
+  if {$net eq "NULL"} {
+    utl::error FLW 973 "Net $reference of the patch is not in the base database."
+  }
+  return $net
+}
+
+# Apply the patch
+# New flops become scan flops of the same drive, as the flow's own swap makes them.
+set patch [open $::env(MOB_ECO_PATCH)]
+set added {}
+set registers {}
+set clocks [dict create]
+set removals {}
+set swept_nets {}
+set reconnected 0
+set number 0
+while {[gets $patch line] >= 0} {
+  incr number
+  set words [split [string trim $line]]
+  if {[llength $words] == 0 || [string index $line 0] eq "#"} continue
+  switch -- [lindex $words 0] {
+    net {
+      odb::dbNet_create $block [lindex $words 1]
+    }
+    register - cell {
+      lassign $words kind name master
+      if {$kind eq "register"} {
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+          utl::error FLW 974 "Patch line $number: flop $name is $master, which has no scan twin here."
+        }
+        set master SDFHx${drive}_ASAP7_75t_$flavour
+      }
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 975 "Patch line $number: cannot create $name of $master."
+      }
+      lappend added $inst
+      if {$kind eq "register"} {
+        lappend registers $inst
+      }
+    }
+    connect {
+      lassign $words kind name pin reference
+      [[$block findInst $name] findITerm $pin] connect [mob_patch_net $reference]
+    }
+    clock {
+      lassign $words kind name pin reference
+      dict set clocks $name [list $pin [mob_patch_net $reference]]
+    }
+    reconnect {
+      lassign $words kind name pin reference
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+        utl::error FLW 976 "Patch line $number: pin $name/$pin is not in the base database."
+      }
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend swept_nets [$iterm getNet]
+        $iterm disconnect
+      }
+      $iterm connect [mob_patch_net $reference]
+      incr reconnected
+    }
+    remove {
+      lappend removals [lindex $words 1]
+    }
+    cut {
+      mob_patch_net [lindex $words 1]
+    }
+    default {
+      utl::error FLW 977 "Patch line $number: cannot read '$line'."
+    }
+  }
+}
+close $patch
+puts "ECO: patch gave [llength $added] cells, [llength $registers] of them flops, and $reconnected pins reconnected"
+
+# Sweep the base logic left without loads
+# Buffers that repair put on the old nets go with it, so more cells can go than the patch names.
+proc mob_is_sweepable {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    return 0
+  }
+  return [expr {![regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} [$master getName]]}]
+}
+proc mob_has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed 0
+foreach name $removals {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 978 "Cell $name that the patch removes is not in the base database."
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend swept_nets [$iterm getNet]
+    }
+  }
+}
+while {[llength $swept_nets]} {
+  set net [lindex $swept_nets end]
+  set swept_nets [lrange $swept_nets 0 end-1]
+  if {[mob_has_loads $net] || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![mob_is_sweepable $inst]} continue
+    set live 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [mob_has_loads [$output getNet]]} {
+        set live 1
+      }
+    }
+    if {$live} continue
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend swept_nets [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    break
+  }
+}
+foreach name $removals {
+  if {[$block findInst $name] ne "NULL"} {
+    utl::error FLW 979 "Cell $name that the patch removes still drives loads in the base database."
+  }
+}
+puts "ECO: swept $removed cells, [llength $removals] of them named by the patch"
+
+# Place new cells at the centre of the placed cells they connect to
+# Clock and scan enable nets are left out, since they reach across the block.
+proc mob_centre {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+      lassign [$neighbour getLocation] nx ny
+      incr x $nx
+      incr y $ny
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+set unplaced $added
+for {set round 0} {$round < 10 && [llength $unplaced]} {incr round} {
+  set waiting {}
+  foreach inst $unplaced {
+    set centre [mob_centre $inst]
+    if {$centre eq {}} {
+      lappend waiting $inst
+      continue
+    }
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+if {[llength $unplaced]} {
+  utl::error FLW 980 "[llength $unplaced] new cells connect to no placed cell, first [[lindex $unplaced 0] getName]."
+}
+
+# Clock leaves below a clock net: every net that feeds flop clock pins, through the tree's buffers and inverters
+proc mob_clock_leaves {net} {
+  set leaves [dict create]
+  set stack [list $net]
+  set seen [dict create]
+  while {[llength $stack]} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend leaves [$current getName] $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend stack [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Scan pin that a flop's output feeds next in its chain, past hold buffers
+proc mob_scan_successor {flop} {
+  set stack [list [[$flop findITerm QN] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match scan_out_buffer* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend stack [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# Clock each new flop from the leaf of its nearest flop under the same clock, and put it behind that flop in its chain
+set restitched 0
+foreach inst $registers {
+  set name [$inst getName]
+  if {![dict exists $clocks $name]} {
+    utl::error FLW 981 "New flop $name has no clock in the patch."
+  }
+  lassign [dict get $clocks $name] pin source
+  lassign [$inst getLocation] x y
+  set best {}
+  dict for {leaf flops} [mob_clock_leaves $source] {
+    foreach flop $flops {
+      if {[lsearch -exact $registers $flop] >= 0} continue
+      lassign [$flop getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      set successor [mob_scan_successor $flop]
+      if {$successor eq "NULL"} continue
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $flop $leaf $successor]
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 982 "No stitched flop is clocked from [$source getName] for new flop $name."
+  }
+  lassign $best distance flop leaf successor
+  [$inst findITerm $pin] connect [$block findNet $leaf]
+  [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
+  set chain [$successor getNet]
+  $successor disconnect
+  [$inst findITerm SI] connect $chain
+  $successor connect [[$inst findITerm QN] getNet]
+  incr restitched
+  puts [format "ECO: %s on leaf %s, behind %s in its chain (%.1f um away)" $name $leaf [$flop getName] \
+    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Repair slew and hold only when few pins need it, as the repair of the base does
+set electrical_pins [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical_pins <= $::env(MOB_ECO_ELECTRICAL_MAX_PINS)} {
+  repair_design -verbose
+} else {
+  puts "ECO: $electrical_pins pins over the slew or capacitance limit, over the bound of\
+    $::env(MOB_ECO_ELECTRICAL_MAX_PINS), so they are not repaired"
+}
+set hold_pins {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $::env(MOB_HOLD_MEND_MARGIN)] \
+      -scenes $corner -group_path_count 100000 -endpoint_path_count 1] {
+    dict set hold_pins [get_full_name [$path pin]] 1
+  }
+}
+if {[dict size $hold_pins] <= $::env(MOB_ECO_HOLD_MAX_PINS)} {
+  mob_mend_hold_rounds $::env(MOB_HOLD_CELL) $::env(MOB_HOLD_MEND_MARGIN) 3 {}
+} else {
+  puts "ECO: [dict size $hold_pins] pins below a hold slack of $::env(MOB_HOLD_MEND_MARGIN) ps, over the bound of\
+    $::env(MOB_ECO_HOLD_MAX_PINS), so hold is not mended"
+}
+
+# Legalize new and resized cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  lassign [dict get $before $name] master location
+  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Count what changed, and take the wires off every net whose pins changed
+set touched [dict create]
+set after [mob_snapshot]
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+dict for {name state} $after {
+  if {![dict exists $before $name]} {
+    dict incr counts added
+  } elseif {[dict get $before $name] ne $state} {
+    lassign [dict get $before $name] master location
+    if {$master ne [lindex $state 0]} {
+      dict incr counts resized
+    }
+    if {$location ne [lindex $state 1]} {
+      dict incr counts moved
+    }
+  } else {
+    continue
+  }
+  foreach net [lindex $state 2] {
+    if {$net ne ""} {
+      dict set touched $net 1
+    }
+  }
+  if {[dict exists $before $name]} {
+    foreach net [lindex [dict get $before $name] 2] {
+      if {$net ne ""} {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    dict incr counts removed
+    foreach net [lindex $state 2] {
+      if {$net ne ""} {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  incr rerouted
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# Route the changes
+# A routed block can stop with DRT-1231 (a pin without an access point) on nets that were not touched. Their wires
+# are then taken off too, and routing runs once more.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_mob_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+set route_started [clock seconds]
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  foreach word [regexp -all -inline {[^\s'"]+} $message] {
+    set net [$block findNet $word]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "ECO: took the wires off $word after DRT-1231"
+    }
+  }
+  detailed_route {*}$route_args
+}
+set route_minutes [expr {([clock seconds] - $route_started) / 60.0}]
+set report [open $::env(REPORTS_DIR)/6_0_mob_eco_drc.rpt]
+set markers [llength [regexp -all -inline -line {^violation type:} [read $report]]]
+close $report
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Slack after, on parasitics extracted from the new routes
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_mob_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_mob_eco.spef
+}
+mob_fold_slack after
+mob_report_corners after
+
+puts [format "ECO figures: cells added %d, removed %d, resized %d, moved %d; nets rerouted %d; markers %d;\
+  %d flops restitched; detailed route %.1f min, whole stage %.1f min" \
+  [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
+  $rerouted $markers $restitched $route_minutes [expr {([clock seconds] - $started) / 60.0}]]
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "ECO written to $::env(RESULTS_DIR)/6_1_fill.odb"
