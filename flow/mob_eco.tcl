@@ -196,11 +196,14 @@ proc mob_has_loads {net} {
   }
   return 0
 }
+# A cell that repair took out of the base layout is no longer there to remove
 set removed 0
+set absent 0
 foreach name $removals {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    utl::error FLW 978 "Cell $name that the patch removes is not in the base database."
+    incr absent
+    continue
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -237,7 +240,7 @@ foreach name $removals {
     utl::error FLW 979 "Cell $name that the patch removes still drives loads in the base database."
   }
 }
-puts "ECO: swept $removed cells, [llength $removals] of them named by the patch"
+puts "ECO: swept $removed cells; the patch names [llength $removals], $absent of which the base layout no longer has"
 
 # Place new cells at the centre of the placed cells they connect to
 # Clock and scan enable nets are left out, since they reach across the block.
@@ -457,15 +460,28 @@ dict for {name state} $before {
   }
 }
 set rerouted 0
+set empty {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} continue
-  incr rerouted
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    lappend empty $net
+    continue
+  }
+  incr rerouted
 }
+
+# Keep the patched, unrouted netlist for the logic checks, which need no routes
+orfs_write_db $::env(RESULTS_DIR)/6_0_mob_eco_placed.odb
+
+# Nets that the sweep emptied go only after the incremental route has closed, which still holds them
 global_route -end_incremental
+foreach net $empty {
+  odb::dbNet_destroy $net
+}
 
 # Route the changes
 # A routed block can stop with DRT-1231 (a pin without an access point) on nets that were not touched. Their wires
