@@ -21,7 +21,7 @@ gds = "build/flow/$run/results/asap7/mob/$variant/6_final.gds"
 [frozen]
 start = "build/flow/$run/results/asap7/mob/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["*snoop_mask*_reg", "byte_check_en_reg", "request_wdata?0?_reg"]
+except = ["*snoop_mask*_reg", "byte_check_en_reg", "request_wdata[0]_reg"]
 reason = "the 18 flops that the revision adds (the snoop masks of both banks, the CTRL byte check and the captured write data bit 0) hang on existing clock leaves as new sinks"
 
 # Cells added and moved by the patch, together
