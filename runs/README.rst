@@ -293,6 +293,16 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 40,158 markers after iteration 0, DRC 1,322
      - 7,822.8
      - 53,707 placed
+   * - ``eco-1``
+     - c65a6d3
+     - ECO revision layout on ``route-10``, stopped in the incremental global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,005 added, 692 removed
    * - ``grt-4``
      - 145e557 with region densities 0.35
      - global route with larger placement-region boxes (stopped)
@@ -334,6 +344,8 @@ placement-region boxes at global route.
 flow of ``route-9`` rebuilt; its figures replace those of ``route-9`` in
 ``runs/signoff.csv`` and ``signoff/pending``, and its database is the start
 of the ECO stage.
+``eco-1`` is the first run of the ECO revision's layout stage on that
+database.
 The RTL is frozen at commit 6685315.
 ``markers-1`` is no run of the flow: it maps the detailed-route markers of
 ``route-7`` against cell density, pin density and wire use in 10 um bins

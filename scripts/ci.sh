@@ -43,6 +43,7 @@ run_step xcheck make --no-print-directory xcheck
 run_step xcheck-bad make --no-print-directory xcheck-bad
 run_step no-path make --no-print-directory no-path
 run_step no-path-bad make --no-print-directory no-path-bad
+run_step eco-cones-test make --no-print-directory eco-cones-test
 
 echo "ci: waiting for the function checks"
 wait "$function_pid"

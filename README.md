@@ -113,36 +113,41 @@ Closed:
 
 Open:
 
-- Timing is not met. In `route-7` setup misses by 146.3 ps at SS, on bank 0's
-  paths from the `set_low` registers, whose fan-out crosses the bank through
-  chains of small buffers, and hold by 141.5 ps. At global route of `grt-2`
-  the clock changes took hold to −38.5 ps, but 312 of the 351 misses at FF
-  are still first fill-stage registers loaded from their ports: the global
-  router detours the clock trunk (the first net below the root carries
-  30.4 fF against 12.0 fF estimated), and the branches behind it come about
-  30 ps late (`runs/grt-2.rst`). Setup at global route is −44.0 ps, on the
-  path from `set_low` through the set state to a way SRAM.
-- Detailed routing leaves about 41,000 markers after iteration 0 (`route-7`,
-  `route-8`), and iteration 1 runs at about three hours. The markers follow
-  row and pin density and gather in the placement regions, where cells fill
-  72 to 96% of the rows (`runs/markers-1.rst`). The `route-7` GDS holds them,
-  so routing, DRC and LVS fail.
+- Timing is not met. In `route-10` setup misses by 184.2 ps at SS (447
+  endpoints) on bank 0's paths from the `set_low` registers to the way SRAMs'
+  write data, and hold by 22.8 ps at FF (440 endpoints), mostly at input
+  ports. Global route read −21.9 ps of setup on the same database, and the
+  rebuild `route-9` of the same flow read −302.6 ps after routing, so the
+  routed setup figure rests on wires that iteration 0 of detailed routing
+  left detoured and shorted.
+- Detailed routing stops after iteration 0 in the flow, with about 40,000
+  markers (`route-10`). The markers follow row and pin density and gather in
+  the placement regions, where cells fill 72 to 96% of the rows
+  (`runs/markers-1.rst`). The GDS holds them, so routing, DRC and LVS fail.
 - The ECO stage changes the routed block only when at most 100 pins fail hold
   and at most 100 break slew or capacitance, since any change makes the
   detailed router go over the whole block again (a trial on the `route-5`
-  database, `runs/route-6.rst`). In `route-7` it found 833 and 817 and changed
-  nothing, so no violation has yet been fixed by it.
+  database, `runs/route-6.rst`). In `route-10` it found 119 and 190 and
+  changed nothing.
 - The power grid keeps its M7 straps (about 10% of M7) between the M6 straps
   and the M8 and M9 mesh. The global router already takes them off M7's
   capacity, and M7 carries 1% of the markers (`runs/markers-1.rst`), so they
   were left as they are.
-- The ECO revision `mob_eco` has its function but no layout. Its RTL change
-  (`CTRL` bit 0 as the byte-check enable, `eco/rtl.patch`) and its bench and
-  reference-model patch (`eco/tb.patch`) apply to a copy by `make eco-src`,
-  and `make eco-function` passes in CI: seven runs including `bytecheck`,
-  100% of lines, 99.5% of branches, mutants 30 of 30 and 20 of 20. The
-  scripted layout stage on the base database, its `[frozen]` table,
-  equivalence and sign-off are not in the repository yet.
+- The ECO revision `mob_eco` has its function and a first layout stage,
+  but no routed database. Its RTL change (`CTRL` bit 0 as the byte-check
+  enable, `eco/rtl.patch`) and its bench and reference-model patch
+  (`eco/tb.patch`) apply to a copy by `make eco-src`, and `make eco-function`
+  passes in CI: seven runs including `bytecheck`, 100% of lines, 99.5% of
+  branches, mutants 30 of 30 and 20 of 20. `make eco-synth` synthesizes the
+  patched RTL, `scripts/eco_cones.py` copies the changed cones into the base
+  layout's netlist with every internal cut proved by ABC, and
+  `flow/mob_eco.tcl` applies the patch to the routed base (`make eco-layout`,
+  `make eco-views`). In `eco-1` on the `route-10` database the patch added
+  1,005 cells and removed 692, against a goal of at most 300 added or moved,
+  and `equiv` and `frozen` passed on the patched database before routing. The
+  incremental global route did not end, so no ECO GDS, timing or sign-off
+  exists, and `make signoff` does not build the revision yet
+  (`runs/eco-1.rst`).
 - Known weaknesses of the checks:
   - The workload run commits a region even when one of its loads replayed.
     The data is still checked.
@@ -183,7 +188,7 @@ it:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants by `signoff` for both revisions, the flow to global placement, `signoff --early` on the placed database, the floorplan check, and the project's own checks, each with its failing case |
+| `make ci` | the test command: bench, coverage and mutants by `signoff` for both revisions, the flow to global placement, `signoff --early` on the placed database, the floorplan check, the project's own checks, each with its failing case, and the cone-copy test |
 | `make bench` | `signoff run signoff/mob.toml --only lock,design,bench` |
 | `make function` | the bench with coverage and mutants |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching |
@@ -192,6 +197,8 @@ it:
 | `make check-floorplan` | utilization, keep-outs, channel density, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make xcheck`, `make scan-shift`, `make vt-share`, `make no-path` | the project's own checks of what `signoff` does not measure, each with a `-bad` target that must see it fail |
 | `make eco-src`, `make eco-function` | the ECO revision's patched copy of the RTL and bench, and its bench with coverage and mutants |
+| `make eco-synth`, `make eco-layout`, `make eco-views` | synthesis of the patched RTL, the cone patch applied to the routed base and routed as variant `mob_eco`, and its hand-off views |
+| `make eco-cones-test` | the cone copy on two small netlists, and on a bad one that it must refuse |
 | `make marker-map` | the detailed-route markers of a run binned against cell, pin and wire density, with a picture |
 | `make model` | the two Murphi models (outside CI) |
 
