@@ -248,9 +248,8 @@ the final database into ``build/flow/base/views/``:
      - timing model at SS and FF, each written in a run that loads its own corner alone
    * - ``mob_slow.spef``, ``mob_fast.spef``
      - extracted parasitics
-   * - ``mob.sdc``
-     - functional-mode constraints as the tool resolved them, without driving cells
+   * - ``mob_func.sdc``, ``mob_shift.sdc``
+     - constraints of each mode as the tool resolved them on the built tree, without driving cells
 
 Note that the views carry the block as it stands, with the misses listed in
-the README, and that only the functional mode's constraints are written out
-as resolved. The shift mode's are ``constraints/shift.sdc`` as they stand.
+the README. The Liberty models are written in the functional mode.

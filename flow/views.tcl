@@ -4,31 +4,42 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set view_corner $::env(CORNERS)
 set views $::env(MOB_VIEWS)
-puts "Writing views of corner $view_corner to $views"
+set view_mode $::env(MOB_VIEWS_MODE)
+puts "Writing views of corner $view_corner, mode $view_mode, to $views"
 
 # Load the routed database with this corner's libraries alone
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Extract parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/mob_$view_corner.spef
+# Extract parasitics, once for each corner
+if {![file exists $views/mob_$view_corner.spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/mob_$view_corner.spef
+}
 read_spef $views/mob_$view_corner.spef
 
-# Read the constraints without drivers, with port budgets from the built tree
+# Read the mode's constraints without drivers, with port budgets from the built tree
 set ::clock_tree_built 1
-read_sdc $views/func_undriven.sdc
+read_sdc $views/${view_mode}_undriven.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
+
+# Write the constraints of the shift mode alone
+# The other views are written in the functional mode.
+if {$view_mode eq "shift"} {
+  write_sdc -no_timestamp $views/mob_shift.sdc
+  puts "Views written for mode shift"
+  exit
+}
 
 # Write the abstract, netlist and constraints once, with the slow corner
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/mob.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/mob.v
-  write_sdc -no_timestamp $views/mob.sdc
+  write_sdc -no_timestamp $views/mob_func.sdc
 }
 
 # Write the timing model

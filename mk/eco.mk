@@ -109,11 +109,13 @@ eco-layout: eco-cones
 eco-views: eco-layout
 	$(call flow_stage,eco_views,$(FLOW_STAMPS)/mob_eco $(ROUTE_VIEWS_SCRIPTS),\
 	  rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS) && \
-	  grep -v "^[[:space:]]*set_driving_cell" constraints/func.sdc > $(ECO_VIEWS)/func_undriven.sdc && \
-	  for corner in slow fast; do \
-	    $(ROUTE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/views.tcl) \
-	      RUN_LOG_NAME_STEM=7_views_$$corner MOB_VIEWS=$(ECO_VIEWS) || exit 1; \
-	    grep -q "^Views written" $(ECO_LAYOUT_LOGS)/7_views_$$corner.log || exit 1; \
+	  for mode in func shift; do \
+	    grep -v "^[[:space:]]*set_driving_cell" constraints/$$mode.sdc > $(ECO_VIEWS)/$${mode}_undriven.sdc || exit 1; \
+	  done && \
+	  for view in slow:func fast:func slow:shift; do \
+	    $(ROUTE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS=$${view%:*} run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	      RUN_LOG_NAME_STEM=7_views_$${view/:/_} MOB_VIEWS=$(ECO_VIEWS) MOB_VIEWS_MODE=$${view#*:} || exit 1; \
+	    grep -q "^Views written" $(ECO_LAYOUT_LOGS)/7_views_$${view/:/_}.log || exit 1; \
 	  done && \
 	  cp $(ECO_LAYOUT_RESULTS)/6_final.gds $(ECO_VIEWS)/mob.gds,\
 	  $(ECO_VIEWS)/mob.gds,$(ECO_LAYOUT_LOGS)/7_views_*.log)

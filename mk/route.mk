@@ -53,7 +53,7 @@ ROUTE_GRT_SCRIPTS = flow/grt_pre.tcl flow/grt_post.tcl flow/cts_hold.tcl flow/pl
 ROUTE_DRT_SCRIPTS = flow/route_post.tcl
 ROUTE_FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 ROUTE_ECO_SCRIPTS = flow/eco.tcl flow/cts_hold.tcl flow/plan.tcl
-ROUTE_VIEWS_SCRIPTS = flow/views.tcl constraints/func.sdc
+ROUTE_VIEWS_SCRIPTS = flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: route-import dplace cts grt route final eco views
 
@@ -137,17 +137,19 @@ eco: final
 	  $(ROUTE_ECO_RESULTS)/6_final.gds,$(ROUTE_ECO_LOGS)/6_*.log)
 	@cat $(FLOW_WORK)/reports/asap7/mob/$(ROUTE_ECO_VARIANT)/6_corners.rpt
 
-# Hand-off views from the repaired database: GDS, LEF, Liberty a corner, netlist, SPEF a corner, SDC
+# Hand-off views from the repaired database: GDS, LEF, Liberty a corner, netlist, SPEF a corner, SDC a mode
 # Each corner's Liberty is written in a session that loads that corner alone, and from constraints without
 # set_driving_cell, since the timing model would count the clock port's driver into every arc.
 views: eco
 	$(call flow_stage,views,$(FLOW_STAMPS)/eco $(ROUTE_VIEWS_SCRIPTS),\
 	  rm -rf $(ROUTE_VIEWS) && mkdir -p $(ROUTE_VIEWS) && \
-	  grep -v "^[[:space:]]*set_driving_cell" constraints/func.sdc > $(ROUTE_VIEWS)/func_undriven.sdc && \
-	  for corner in slow fast; do \
-	    $(ROUTE_ORFS) FLOW_VARIANT=$(ROUTE_ECO_VARIANT) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/views.tcl) \
-	      RUN_LOG_NAME_STEM=7_views_$$corner MOB_VIEWS=$(ROUTE_VIEWS) || exit 1; \
-	    grep -q "^Views written" $(ROUTE_ECO_LOGS)/7_views_$$corner.log || exit 1; \
+	  for mode in func shift; do \
+	    grep -v "^[[:space:]]*set_driving_cell" constraints/$$mode.sdc > $(ROUTE_VIEWS)/$${mode}_undriven.sdc || exit 1; \
+	  done && \
+	  for view in slow:func fast:func slow:shift; do \
+	    $(ROUTE_ORFS) FLOW_VARIANT=$(ROUTE_ECO_VARIANT) CORNERS=$${view%:*} run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	      RUN_LOG_NAME_STEM=7_views_$${view/:/_} MOB_VIEWS=$(ROUTE_VIEWS) MOB_VIEWS_MODE=$${view#*:} || exit 1; \
+	    grep -q "^Views written" $(ROUTE_ECO_LOGS)/7_views_$${view/:/_}.log || exit 1; \
 	  done && \
 	  cp $(ROUTE_ECO_RESULTS)/6_final.gds $(ROUTE_VIEWS)/mob.gds,\
 	  $(ROUTE_VIEWS)/mob.gds,$(ROUTE_ECO_LOGS)/7_views_*.log)
