@@ -166,6 +166,9 @@ while {[gets $patch line] >= 0} {
       lappend removals [lindex $words 1]
     }
     cut {
+      if {[llength $words] == 4 && [lindex $words 3] ne "inverted" || [llength $words] > 4} {
+        utl::error FLW 978 "Patch line $number: cannot read '$line'."
+      }
       mob_patch_net [lindex $words 1]
     }
     default {

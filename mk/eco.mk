@@ -72,7 +72,8 @@ eco-cones: eco-synth $(ECO_BASE_BUILD)
 	    2>&1 | tee $(ECO_WORK)/eco_cones.log; test $${PIPESTATUS[0]} -eq 0,\
 	  $(ECO_PATCH),$(ECO_WORK)/eco_cones.log)
 
-# The cone copy on two small netlists must give the expected patch, and must fail on a netlist it cannot read
+# The cone copy on two pairs of small netlists must give the expected patches, one of them with a cut through an
+# inverter, and must fail on a netlist it cannot read
 ECO_CONES_CASE := tests/cases/eco_cones
 eco-cones-test:
 	@mkdir -p $(ECO_WORK)/test
@@ -82,6 +83,12 @@ eco-cones-test:
 	@diff $(ECO_CONES_CASE)/expected.patch $(ECO_WORK)/test/eco.patch || \
 	  { echo "eco-cones-test: the patch differs from $(ECO_CONES_CASE)/expected.patch"; exit 1; }
 	@echo "eco-cones-test: the patch is the expected one"
+	@echo "eco-cones-test: running on $(ECO_CONES_CASE)/complement_base.v and complement_eco.v"
+	@$(ECO_CONES) --base $(ECO_CONES_CASE)/complement_base.v --eco $(ECO_CONES_CASE)/complement_eco.v \
+	  --out $(ECO_WORK)/test/complement.patch --work $(ECO_WORK)/test/work_complement --jobs 1
+	@diff $(ECO_CONES_CASE)/complement.patch $(ECO_WORK)/test/complement.patch || \
+	  { echo "eco-cones-test: the patch differs from $(ECO_CONES_CASE)/complement.patch"; exit 1; }
+	@echo "eco-cones-test: the complemented cut is the expected one"
 	@$(ECO_CONES) --base $(ECO_CONES_CASE)/base.v --eco $(ECO_CONES_CASE)/bad.v --out $(ECO_WORK)/test/bad.patch \
 	  --work $(ECO_WORK)/test/work_bad --jobs 1 > $(ECO_WORK)/test/bad.log 2>&1; status=$$?; \
 	cat $(ECO_WORK)/test/bad.log; \

@@ -21,6 +21,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 TIE = re.compile(r"^TIE(HI|LO)")
 FUNCTION_SUFFIX = re.compile(r"^(.*?)x\d+(p\d+)?f?_ASAP7_75t_[A-Z]+$")
 SCAN_PINS = {"SE", "SI"}
+INVERTER = "INVx1_ASAP7_75t_L"
 
 
 class EcoError(Exception):
@@ -381,12 +382,20 @@ class Signatures:
         self.mask = (1 << width) - 1
         self.seed = seed
         self.ids = {}
+        self.keys = []
         self.anchors = {}
 
     def intern(self, value):
         if value not in self.ids:
             self.ids[value] = len(self.ids)
+            self.keys.append(value)
         return self.ids[value]
+
+    def complement(self, identifier):
+        kind, word = self.keys[identifier]
+        if kind != "value":
+            raise EcoError(f"signature {identifier} is a structure, not a simulated value")
+        return self.intern(("value", word ^ self.mask))
 
     def anchor(self, key):
         if key not in self.anchors:
@@ -511,7 +520,7 @@ class Prover:
                     stack.append(value)
         return cells
 
-    def module(self, netlist, roots, signature, prefix, inputs):
+    def module(self, netlist, roots, signature, prefix, inputs, inverted=None):
         cells = self.cone(netlist, roots)
         names = {}
 
@@ -533,11 +542,13 @@ class Prover:
         for cell in cells.values():
             connections = ", ".join(f".{pin}({wire(value)})" for pin, value in sorted(cell.pins.items()))
             lines.append(f"  {cell.master} {prefix}cell{len(lines)} ({connections});")
-        outputs = [f"  assign o{index} = {wire(net)};" for index, net in enumerate(roots)]
+        inverted = inverted or [False] * len(roots)
+        outputs = [f"  assign o{index} = {'~' if flip else ''}{wire(net)};"
+                   for index, (net, flip) in enumerate(zip(roots, inverted))]
         return lines, outputs
 
     def prove(self, pairs, patch):
-        """Split pairs (ECO net, base net) into proved and not proved, in parallel batches"""
+        """Split pairs (ECO net, base net, inverted) into proved and not proved, in parallel batches"""
         if not pairs:
             return [], []
         size = max(1, min(self.batch, -(-len(pairs) // self.jobs)))
@@ -556,8 +567,9 @@ class Prover:
             self.runs += 1
             run = self.runs
         inputs = set()
-        gold_cells, gold_outputs = self.module(patch.base, [b for _, b in pairs], patch.base_value, "g", inputs)
-        gate_cells, gate_outputs = self.module(patch.eco, [e for e, _ in pairs], patch.eco_value, "e", inputs)
+        gold_cells, gold_outputs = self.module(patch.base, [b for _, b, _ in pairs], patch.base_value, "g", inputs,
+                                               [flip for _, _, flip in pairs])
+        gate_cells, gate_outputs = self.module(patch.eco, [e for e, _, _ in pairs], patch.eco_value, "e", inputs)
         declarations = [f"  input {name};" for name in sorted(inputs)]
         declarations += [f"  output o{index};" for index in range(len(pairs))]
         ports = ", ".join(sorted(inputs) + [f"o{index}" for index in range(len(pairs))])
@@ -633,13 +645,15 @@ class Patch:
                f"in {time.time() - started:.1f} s")
         self.base_by_value = {}
         self.base_by_shape = {}
+        self.base_by_complement = {}
         for net in base.driver:
             driver = base.driver[net]
             if driver[0] == "port" or base.kind(base.cells[driver[1]].master) != "logic":
                 continue
             if layout_nets is not None and net not in layout_nets:
                 continue
-            for table, key in ((self.base_by_value, self.base_value[net]), (self.base_by_shape, self.base_shape[net])):
+            for table, key in ((self.base_by_value, self.base_value[net]), (self.base_by_shape, self.base_shape[net]),
+                               (self.base_by_complement, self.signatures.complement(self.base_value[net]))):
                 current = table.get(key)
                 if current is None or (self.buffered(current) and not self.buffered(net)):
                     table[key] = net
@@ -749,10 +763,10 @@ class Patch:
                f"clock gate and output pins {same} have the same structure, "
                f"{len(changed) - sum(1 for item in changed if item[0] == 'new')} simulate otherwise "
                f"and {len(pairs)} go to the proofs")
-        proved, failed = self.prover.prove([(net, base_net) for _, net, base_net in pairs], self)
+        proved, failed = self.prover.prove([(net, base_net, False) for _, net, base_net in pairs], self)
         proved = set(proved)
         for sink, net, base_net in pairs:
-            if (net, base_net) not in proved:
+            if (net, base_net, False) not in proved:
                 changed.append(("pin", sink, net))
         report(f"{len(proved)} proved equal, so {len(changed)} sinks change")
         return changed
@@ -773,14 +787,15 @@ class Patch:
         while True:
             rounds += 1
             plan = self.copy(sinks)
-            pending = [pair for pair in plan["cuts"] if pair not in self.proved_cuts]
-            report(f"copy {rounds}: {len(plan['cells'])} cells, {len(plan['cuts'])} cuts at base nets, "
-                   f"{len(pending)} of them not yet proved")
+            pending = [cut for cut in plan["cuts"] if cut not in self.proved_cuts]
+            inverted = sum(1 for _, _, flip in plan["cuts"] if flip)
+            report(f"copy {rounds}: {len(plan['cells'])} cells, {len(plan['cuts'])} cuts at base nets "
+                   f"({inverted} through inverters), {len(pending)} of them not yet proved")
             if not pending:
                 return plan
             proved, failed = self.prover.prove(pending, self)
             self.proved_cuts.update(proved)
-            self.refused.update(net for net, _ in failed)
+            self.refused.update(net for net, _, _ in failed)
 
     def copy(self, sinks):
         """Cells of the ECO cones, cut at anchors and at base nets of the same structure or simulation"""
@@ -789,6 +804,7 @@ class Patch:
         nets = []
         cuts = []
         ties = {}
+        inverters = {}
         new_register_nets = {}
         for kind, name, _ in sinks:
             if kind == "new":
@@ -834,7 +850,15 @@ class Patch:
                         or self.base_by_value.get(self.eco_value[current])
                     if twin is not None:
                         mapping[current] = twin
-                        cuts.append((current, twin))
+                        cuts.append((current, twin, False))
+                        stack.pop()
+                        continue
+
+                    # Cut through an inverter where a base net carries the complement
+                    twin = self.base_by_complement.get(self.eco_value[current])
+                    if twin is not None:
+                        mapping[current] = self.inverter(twin, cells, nets, inverters)
+                        cuts.append((current, twin, True))
                         stack.pop()
                         continue
                 missing = [value for pin, value in cell.pins.items()
@@ -876,6 +900,14 @@ class Patch:
                 reconnect.append((sink, target(net)))
         return {"cells": cells, "nets": nets + sorted(new_register_nets.values()), "cuts": cuts,
                 "reconnect": reconnect, "registers": registers}
+
+    def inverter(self, base_net, cells, nets, inverters):
+        if base_net not in inverters:
+            net = f"eco_net_{len(nets)}"
+            nets.append(net)
+            cells.append((f"eco_cell_{len(cells)}", INVERTER, [("A", base_net), ("Y", net)]))
+            inverters[base_net] = net
+        return inverters[base_net]
 
     def tie(self, value, cells, nets, ties):
         if value not in ("0", "1"):
@@ -951,8 +983,8 @@ def write_patch(path, plan, removed, base_path, eco_path):
                 out.write(f"reconnect {sink[0]} {sink[1]} {net}\n")
         for name in removed:
             out.write(f"remove {name}\n")
-        for net, base_net in sorted(set(plan["cuts"])):
-            out.write(f"cut {base_net} {net}\n")
+        for net, base_net, inverted in sorted(set(plan["cuts"])):
+            out.write(f"cut {base_net} {net}{' inverted' if inverted else ''}\n")
 
 
 def main():
@@ -996,9 +1028,10 @@ def main():
         plan = patch.build()
         removed = patch.sweep(plan)
         write_patch(args.out, plan, removed, args.base, args.eco)
+        inverted = sum(1 for _, _, flip in plan["cuts"] if flip)
         report(f"{len(plan['registers'])} registers and {len(plan['cells'])} cells added, {len(removed)} removed, "
-               f"{len(plan['reconnect'])} pins reconnected, {len(plan['cuts'])} cuts at proved base nets, "
-               f"{prover.runs} proof runs")
+               f"{len(plan['reconnect'])} pins reconnected, {len(plan['cuts'])} cuts at proved base nets "
+               f"({inverted} through inverters), {prover.runs} proof runs")
         report(f"patch written to {args.out} in {time.time() - started:.0f} s")
     except EcoError as error:
         report(f"FAIL: {error}")
