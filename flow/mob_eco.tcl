@@ -72,14 +72,20 @@ proc mob_snapshot {} {
 mob_fold_slack before
 mob_report_corners before
 
-# Start the incremental global route
+# Set up the global route
 # The global router gets the layer adjustments of the global-route stage, as in the repair of the base.
 remove_fillers
 set before [mob_snapshot]
 foreach {layer adjustment} $::env(MOB_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+set incremental [expr {$::env(MOB_ECO_GLOBAL_ROUTE) eq "incremental"}]
+if {!$incremental && $::env(MOB_ECO_GLOBAL_ROUTE) ne "full"} {
+  utl::error FLW 979 "MOB_ECO_GLOBAL_ROUTE is '$::env(MOB_ECO_GLOBAL_ROUTE)', not full or incremental."
+}
+if {$incremental} {
+  global_route -start_incremental
+}
 
 # Net of a patch reference: a base net by name, a new net, or the net on a base pin or port
 proc mob_patch_net {reference} {
@@ -480,10 +486,35 @@ foreach name [dict keys $touched] {
 # Keep the patched, unrouted netlist for the logic checks, which need no routes
 orfs_write_db $::env(RESULTS_DIR)/6_0_mob_eco_placed.odb
 
-# Nets that the sweep emptied go only after the incremental route has closed, which still holds them
-global_route -end_incremental
-foreach net $empty {
-  odb::dbNet_destroy $net
+# Global route
+# Nets that the sweep emptied go only after an incremental route has closed, which still holds them.
+set global_started [clock seconds]
+if {$incremental} {
+  global_route -end_incremental
+  foreach net $empty {
+    odb::dbNet_destroy $net
+  }
+} else {
+  foreach net $empty {
+    odb::dbNet_destroy $net
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+puts [format "ECO: %s global route took %.1f min" $::env(MOB_ECO_GLOBAL_ROUTE) \
+  [expr {([clock seconds] - $global_started) / 60.0}]]
+
+# Record the wires of the untouched nets
+proc mob_wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  return [list [$wire length] [$wire count]]
+}
+set kept_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  dict set kept_wires [$net getName] [mob_wire_print $net]
 }
 
 # Route the changes
@@ -508,6 +539,16 @@ if {[catch {detailed_route {*}$route_args} message]} {
   detailed_route {*}$route_args
 }
 set route_minutes [expr {([clock seconds] - $route_started) / 60.0}]
+
+# Count the untouched nets whose wires the detailed router changed
+set changed_wires 0
+dict for {name print} $kept_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [mob_wire_print $net] ne $print} {
+    incr changed_wires
+  }
+}
+puts "ECO: detailed route changed the wires of $changed_wires of [dict size $kept_wires] untouched nets"
 set report [open $::env(REPORTS_DIR)/6_0_mob_eco_drc.rpt]
 set markers [llength [regexp -all -inline -line {^violation type:} [read $report]]]
 close $report

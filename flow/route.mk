@@ -79,6 +79,10 @@ export MOB_ECO_SETUP_REPAIR = 0
 # Hold, slew and capacitance are repaired on the routed database only when at most this many pins fail them
 export MOB_ECO_HOLD_MAX_PINS = 100
 export MOB_ECO_ELECTRICAL_MAX_PINS = 100
+# The ECO stage routes the whole block again at global route and lets the detailed router keep the wires of the
+# untouched nets. The incremental global route (incremental) of some 1,900 touched nets stayed on one thread for
+# over 15 minutes.
+export MOB_ECO_GLOBAL_ROUTE = full
 
 # Detailed route
 # On the first full pass iteration 0 left 49,830 markers after 91 minutes at eight threads, and iteration 1 ran at
