@@ -79,9 +79,9 @@ export MOB_ECO_SETUP_REPAIR = 0
 # Hold, slew and capacitance are repaired on the routed database only when at most this many pins fail them
 export MOB_ECO_HOLD_MAX_PINS = 100
 export MOB_ECO_ELECTRICAL_MAX_PINS = 100
-# The ECO stage routes the whole block again at global route and lets the detailed router keep the wires of the
-# untouched nets. The incremental global route (incremental) of some 1,900 touched nets stayed on one thread for
-# over 15 minutes.
+# The ECO stage runs a full global route after its edits. It routes only the nets that have no wires, so on
+# route-10 it gave 68,667 um of new routes in 4.4 minutes at four threads, where the incremental global route
+# (incremental) stayed on one thread for over 15 minutes.
 export MOB_ECO_GLOBAL_ROUTE = full
 
 # Detailed route
