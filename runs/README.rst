@@ -303,6 +303,16 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 
      - 
      - 1,005 added, 692 removed
+   * - ``eco-2``
+     - bea720f
+     - ECO revision layout on ``route-10`` with complemented cuts and a full global route, stopped in detailed routing
+     - 
+     - 
+     - 
+     - none
+     - 
+     - 
+     - 925 added, 495 removed
    * - ``grt-4``
      - 145e557 with region densities 0.35
      - global route with larger placement-region boxes (stopped)
@@ -345,7 +355,7 @@ flow of ``route-9`` rebuilt; its figures replace those of ``route-9`` in
 ``runs/signoff.csv`` and ``signoff/pending``, and its database is the start
 of the ECO stage.
 ``eco-1`` is the first run of the ECO revision's layout stage on that
-database.
+database, and ``eco-2`` the second.
 The RTL is frozen at commit 6685315.
 ``markers-1`` is no run of the flow: it maps the detailed-route markers of
 ``route-7`` against cell density, pin density and wire use in 10 um bins

@@ -143,11 +143,13 @@ Open:
   layout's netlist with every internal cut proved by ABC, and
   `flow/mob_eco.tcl` applies the patch to the routed base (`make eco-layout`,
   `make eco-views`). In `eco-1` on the `route-10` database the patch added
-  1,005 cells and removed 692, against a goal of at most 300 added or moved,
-  and `equiv` and `frozen` passed on the patched database before routing. The
-  incremental global route did not end, so no ECO GDS, timing or sign-off
+  1,005 cells and removed 692, and `equiv` and `frozen` passed on the
+  patched database before routing. With cuts at complemented nets (`eco-2`)
+  it adds 925 and removes 495, still three times the goal of at most 300
+  added or moved. Its global route now ends in 4.4 minutes, but its detailed
+  routing has not been run to its end, so no ECO GDS, timing or sign-off
   exists, and `make signoff` does not build the revision yet
-  (`runs/eco-1.rst`).
+  (`runs/eco-1.rst`, `runs/eco-2.rst`).
 - Known weaknesses of the checks:
   - The workload run commits a region even when one of its loads replayed.
     The data is still checked.
