@@ -313,6 +313,16 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 
      - 
      - 925 added, 495 removed
+   * - ``drt-1``
+     - d8be014, no iteration cap
+     - detailed route on the global routes of ``route-10`` to iteration 16 (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 112 markers after iteration 15
+     - 
+     - 
    * - ``grt-4``
      - 145e557 with region densities 0.35
      - global route with larger placement-region boxes (stopped)
@@ -356,6 +366,8 @@ flow of ``route-9`` rebuilt; its figures replace those of ``route-9`` in
 of the ECO stage.
 ``eco-1`` is the first run of the ECO revision's layout stage on that
 database, and ``eco-2`` the second.
+``drt-1`` runs detailed routing past iteration 0 on the global routes of
+``route-10``.
 The RTL is frozen at commit 6685315.
 ``markers-1`` is no run of the flow: it maps the detailed-route markers of
 ``route-7`` against cell density, pin density and wire use in 10 um bins

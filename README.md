@@ -120,10 +120,13 @@ Open:
   rebuild `route-9` of the same flow read −302.6 ps after routing, so the
   routed setup figure rests on wires that iteration 0 of detailed routing
   left detoured and shorted.
-- Detailed routing stops after iteration 0 in the flow, with about 40,000
-  markers (`route-10`). The markers follow row and pin density and gather in
-  the placement regions, where cells fill 72 to 96% of the rows
-  (`runs/markers-1.rst`). The GDS holds them, so routing, DRC and LVS fail.
+- Detailed routing stopped after iteration 0 in `route-10`, with about 40,000
+  markers, so its GDS fails routing, DRC and LVS. Run on past that point
+  (`drt-1`), the router took them to 112 by iteration 15 in about 3.6 hours,
+  and iteration 16 left those 112 as they were. The flow now stops after
+  iteration 15. No `make signoff` has run with that setting yet, so the
+  figures in the table still come from the iteration-0 routing, and the
+  cause of the last markers is still to be found.
 - The ECO stage changes the routed block only when at most 100 pins fail hold
   and at most 100 break slew or capacitance, since any change makes the
   detailed router go over the whole block again (a trial on the `route-5`
