@@ -85,10 +85,10 @@ export MOB_ECO_ELECTRICAL_MAX_PINS = 100
 export MOB_ECO_GLOBAL_ROUTE = full
 
 # Detailed route
-# The router stops after iteration 15. In drt-1, on the global routes of route-10 at 10 threads, the markers fell
-# from 40,158 after iteration 0 to 112 after iteration 15, in about 3.6 hours, and iteration 16 changed none of them.
-# Later iterations take 10 to 14 minutes each, so the router's own end at iteration 64 lies hours further on.
-export DETAILED_ROUTE_END_ITERATION = 15
+# The router stops after iteration 21. In drt-1, on the global routes of route-10 at 10 threads, the markers fell
+# from 40,158 after iteration 0 to 27 after iteration 21, in about 4.3 hours on a shared machine, and iterations 22
+# to 24 changed none of them.
+export DETAILED_ROUTE_END_ITERATION = 21
 export POST_DETAIL_ROUTE_TCL = $(MOB_FLOW)/route_post.tcl
 
 # Fill cells

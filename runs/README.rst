@@ -315,12 +315,12 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 925 added, 495 removed
    * - ``drt-1``
      - d8be014, no iteration cap
-     - detailed route on the global routes of ``route-10`` to iteration 16 (stopped)
+     - detailed route on the global routes of ``route-10`` to iteration 24 (stopped)
      - 
      - 
      - 
      - 
-     - 112 markers after iteration 15
+     - 27 markers after iteration 21
      - 
      - 
    * - ``grt-4``

@@ -36,9 +36,15 @@ thread count.
    * - 10 to 14
      - 668, 548, 388, 260, 133
      - 8.6, 9.7, 10.2, 10.5, 9.5
-   * - 15, 16
-     - 112, 112
-     - 10.7, 13.8
+   * - 15 to 17
+     - 112, 112, 112
+     - 10.7, 13.8, 9.9
+   * - 18 to 21
+     - 75, 62, 42, 27
+     - 10.2, 4.4, 3.0, 2.7
+   * - 22 to 24
+     - 27, 27, 27
+     - 2.1, 5.5, 2.0
 
 .. code-block:: text
 
@@ -50,15 +56,15 @@ thread count.
    eolKeepOut           0     12      0      4      0     13      0      9
 
 The markers that iteration 0 leaves are not fixed in place by the placement:
-the router clears 99.7% of them by iteration 15, in about 3 h 35 min in all.
-The 112 that remain did not move in iteration 16, and later iterations ran at
-10 to 14 minutes each, so the router's own end (iteration 64) is several
-hours further on. The run was stopped before its end, so it wrote no
-database, and the remaining markers, the routed timing, DRC and LVS of this
-routing were not measured.
+the router clears all but 27 of them by iteration 21, in about 4.3 hours in
+all on the shared machine. Iterations 16, 17 and 22 to 24 changed nothing,
+and the router's own end is iteration 64. The run was stopped before its end,
+so it wrote no database, and the routed timing, DRC and LVS of this routing
+were not measured. The table by layer above is the router's summary after
+iteration 15.
 
-The flow's detailed routing therefore ends after iteration 15 in place of 0.
-That adds about three hours to ``make signoff``, and should leave the 112
-markers above in place of some 40,000. The issue's bar of a clean route in
-about two hours is not met by this, and the cause of the last markers is
-still to be found on the routed database (``make marker-map``).
+The flow's detailed routing therefore ends after iteration 21 in place of 0.
+That adds about three to four hours to ``make signoff``, and should leave
+about 27 markers in place of some 40,000. The bar of a clean route in about
+two hours is not met by this, and the cause of the last markers is still to
+be found on the routed database (``make marker-map``).

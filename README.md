@@ -122,9 +122,9 @@ Open:
   left detoured and shorted.
 - Detailed routing stopped after iteration 0 in `route-10`, with about 40,000
   markers, so its GDS fails routing, DRC and LVS. Run on past that point
-  (`drt-1`), the router took them to 112 by iteration 15 in about 3.6 hours,
-  and iteration 16 left those 112 as they were. The flow now stops after
-  iteration 15. No `make signoff` has run with that setting yet, so the
+  (`drt-1`), the router took them to 112 by iteration 15 and to 27 by
+  iteration 21, in about 4.3 hours, and the next three iterations left those
+  27 as they were. The flow now stops after iteration 21. No `make signoff` has run with that setting yet, so the
   figures in the table still come from the iteration-0 routing, and the
   cause of the last markers is still to be found.
 - The ECO stage changes the routed block only when at most 100 pins fail hold
