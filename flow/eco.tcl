@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MOB_FLOW)/plan.tcl
 source $::env(MOB_FLOW)/cts_hold.tcl
+source $::env(MOB_FLOW)/eco_route.tcl
 
 # Load the routed database with its extracted parasitics at each corner
 set source $::env(MOB_ECO_SOURCE)
@@ -143,11 +144,11 @@ foreach name [dict keys $touched] {
 puts "ECO: [expr {[dict size $after] - [dict size $before]}] instances added, $rerouted nets rerouted"
 global_route -end_incremental
 
-# Route the changes and repair the markers left over
-# A routed block can stop with DRT-1231 (a pin without an access point) on nets that were not touched. Their wires
-# are then taken off too, and routing runs once more.
-# With nothing changed the routed wires stay as they are: detailed routing is skipped, since on a routed database it
-# would go over every marker the first routing left.
+# Route the changes
+# Every routed net that the repair did not touch is held as it is (flow/eco_route.tcl), so that the detailed router
+# routes only the nets whose wires were taken off. Without it the router went over the whole block again (route-17:
+# 17,003 markers after iteration 0, about 20 minutes an iteration at 14 threads).
+# With nothing changed the routed wires stay as they are and detailed routing is skipped.
 set reroute [expr {[dict size $touched] > 0}]
 if {!$reroute} {
   puts "ECO: no instance changed, so detailed routing is skipped"
@@ -156,19 +157,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-if {!$reroute} {
-} elseif {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  foreach word [regexp -all -inline {[^\s'"]+} $message] {
-    set net [$block findNet $word]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "ECO: took the wires off $word after DRT-1231"
-    }
-  }
-  detailed_route {*}$route_args
+if {$reroute} {
+  mob_route_changed $route_args
 }
 
 if {$reroute} {

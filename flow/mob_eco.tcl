@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MOB_FLOW)/plan.tcl
 source $::env(MOB_FLOW)/cts_hold.tcl
+source $::env(MOB_FLOW)/eco_route.tcl
 
 # Load the routed base database with its extracted parasitics at each corner
 set source $::env(MOB_ECO_BASE)
@@ -573,26 +574,14 @@ foreach net [$block getNets] {
 }
 
 # Route the changes
-# A routed block can stop with DRT-1231 (a pin without an access point) on nets that were not touched. Their wires
-# are then taken off too, and routing runs once more.
+# Every routed net that the patch did not touch is held as it is (flow/eco_route.tcl), so that the detailed router
+# routes only the patched nets and does not go over the whole block again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_mob_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 set route_started [clock seconds]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  foreach word [regexp -all -inline {[^\s'"]+} $message] {
-    set net [$block findNet $word]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "ECO: took the wires off $word after DRT-1231"
-    }
-  }
-  detailed_route {*}$route_args
-}
+mob_route_changed $route_args
 set route_minutes [expr {([clock seconds] - $route_started) / 60.0}]
 
 # Count the untouched nets whose wires the detailed router changed
