@@ -114,23 +114,8 @@ foreach inst $locked {
 }
 
 # Take the wires off every net whose pins changed or moved
-set touched [dict create]
 set after [mob_snapshot]
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  foreach net [lindex $state 2] {
-    if {$net ne ""} {
-      dict set touched $net 1
-    }
-  }
-  if {[dict exists $before $name]} {
-    foreach net [lindex [dict get $before $name] 2] {
-      if {$net ne ""} {
-        dict set touched $net 1
-      }
-    }
-  }
-}
+set touched [mob_touched_nets $before $after]
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

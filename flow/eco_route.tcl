@@ -156,3 +156,41 @@ proc mob_route_changed {route_args} {
     [expr {([clock seconds] - $route_started) / 60.0}]]
   return [dict size $held]
 }
+
+# Nets whose pins changed between two snapshots (instance name -> master, location, net of each pin). Every net of an
+# added, removed, resized or moved instance counts; of an instance that only changed connections, the old and new
+# nets of the pins that changed. A flop that gets a hold buffer at its D pin thus leaves its clock net as routed.
+proc mob_touched_nets {before after} {
+  set touched [dict create]
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    set nets [lindex $state 2]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_master old_location old_nets
+      if {$old_master eq [lindex $state 0] && $old_location eq [lindex $state 1]} {
+        set nets {}
+        foreach old $old_nets new [lindex $state 2] {
+          if {$old ne $new} {
+            lappend nets $old $new
+          }
+        }
+      } else {
+        lappend nets {*}$old_nets
+      }
+    }
+    foreach net $nets {
+      if {$net ne ""} {
+        dict set touched $net 1
+      }
+    }
+  }
+  dict for {name state} $before {
+    if {[dict exists $after $name]} continue
+    foreach net [lindex $state 2] {
+      if {$net ne ""} {
+        dict set touched $net 1
+      }
+    }
+  }
+  return $touched
+}

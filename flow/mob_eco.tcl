@@ -484,29 +484,13 @@ dict for {name state} $after {
   } else {
     continue
   }
-  foreach net [lindex $state 2] {
-    if {$net ne ""} {
-      dict set touched $net 1
-    }
-  }
-  if {[dict exists $before $name]} {
-    foreach net [lindex [dict get $before $name] 2] {
-      if {$net ne ""} {
-        dict set touched $net 1
-      }
-    }
-  }
 }
 dict for {name state} $before {
   if {![dict exists $after $name]} {
     dict incr counts removed
-    foreach net [lindex $state 2] {
-      if {$net ne ""} {
-        dict set touched $net 1
-      }
-    }
   }
 }
+set touched [mob_touched_nets $before $after]
 set rerouted 0
 set empty {}
 foreach name [dict keys $touched] {
