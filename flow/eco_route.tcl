@@ -2,17 +2,27 @@
 #
 # The detailed router reads only guides: on a routed database it assigns tracks to every net again and goes over the
 # whole block, which took as long as the first detailed route (route-17: 17,003 markers after iteration 0 of the base
-# ECO stage, about 20 minutes an iteration at 14 threads). Here every routed net that the ECO did not touch is held:
-# it is made special for the time of the route, with its routed shapes copied into a special wire, so that the router
-# takes its wires, vias and patches as fixed shapes and routes only the nets whose wires the ECO took off. Afterwards
-# the copies are removed and the nets are made regular again; their own wires were never changed.
+# ECO stage, about 20 minutes an iteration at 14 threads). Here every routed net that the ECO did not touch is held
+# for the time of the route: its routed shapes are copied into a special wire and the net is made special, so that
+# the router takes them as fixed shapes and routes only the nets whose wires the ECO took off. Its own wire is
+# detached meanwhile, since the router destroys every regular wire that it does not write back, and its guides are
+# taken off, since the router stops with DRT-0218 on guides of a special net. The router runs on the access points
+# that the database holds (-no_pin_access): its own pin access leaves the pins of held nets without one in the
+# database and stops with DRT-0300 when it writes them back. Afterwards the copies are removed, the wires attached
+# again and the nets made regular, with their guides back.
+#
+# Encoding the held wires as FIXED regular wires in place of special ones was tried on route-17's final database with
+# 300 nets taken off: the router read them, but iteration 0 took 15.7 minutes at 14 threads and left 2,070 markers,
+# against about 4 minutes and 924 markers held as special wires.
 
 # Patches (RECT statements) of each net's routing, read from a DEF of the block, in database units. The wire path
 # iterator gives the segments and vias of a wire but not its patches.
 proc mob_wire_patches {block} {
   set def_file [file join $::env(RESULTS_DIR) mob_eco_route_held.def]
   write_def $def_file
-  set scale [expr {double([$block getDbUnitsPerMicron]) / [$block getDefUnits]}]
+  if {[$block getDbUnitsPerMicron] != [$block getDefUnits]} {
+    utl::error FLW 983 "DEF units differ from database units."
+  }
   set patches [dict create]
   set channel [open $def_file]
   set in_nets 0
@@ -32,9 +42,7 @@ proc mob_wire_patches {block} {
     }
     if {[regexp {(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)\s+(?:(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+|MASK\s+\d+)\s+)*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
         $line -> layer x y dx1 dy1 dx2 dy2]} {
-      dict lappend patches $net [list $layer \
-        [expr {round(($x + $dx1) * $scale)}] [expr {round(($y + $dy1) * $scale)}] \
-        [expr {round(($x + $dx2) * $scale)}] [expr {round(($y + $dy2) * $scale)}]]
+      dict lappend patches $net [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
     } elseif {[string match *RECT* $line]} {
       close $channel
       utl::error FLW 984 "Unparsed patch in the routing of net $net: $line"
@@ -45,7 +53,8 @@ proc mob_wire_patches {block} {
   return $patches
 }
 
-# Copy the routed shapes of a net into a new special wire, and return it
+# Copy the routed shapes of a net into a new special wire, and return it. The shapes are COREWIRE, which the router
+# reads with truncated ends; a shape of type NONE would be extended by half its width at both ends.
 proc mob_hold_net {net patches tech} {
   set swire [odb::dbSWire_create $net ROUTED]
   set iterator [odb::dbWirePathItr]
@@ -62,10 +71,10 @@ proc mob_hold_net {net patches tech} {
           set via [$shape getVia]
         }
         lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
+        odb::dbSBox_create $swire $via $x $y COREWIRE
       } else {
         set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE
       }
       incr count
     }
@@ -76,7 +85,7 @@ proc mob_hold_net {net patches tech} {
     if {$layer eq "NULL"} {
       utl::error FLW 985 "Patch of net [$net getName] on unknown layer $layer_name."
     }
-    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
     incr count
   }
   if {$count == 0} {
@@ -107,54 +116,94 @@ proc mob_put_guides {net guides} {
   }
 }
 
-# Route the nets without wires, holding every other routed regular net. Returns the held nets' count.
-proc mob_route_changed {route_args} {
+# Nets named as sources of the markers in a detailed router's report
+proc mob_marker_nets {report_file} {
+  set channel [open $report_file]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set nets $name 1
+  }
+  return [list [llength [regexp -all -inline -line {^violation type:} $text]] [dict keys $nets]]
+}
+
+# One detailed route of the nets without wires, with every other routed regular net held
+proc mob_route_round {route_args} {
   set block [ord::get_db_block]
   set tech [[$block getDb] getTech]
   set started [clock seconds]
   set patches [mob_wire_patches $block]
   set held [dict create]
-  set guides [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set net_patches [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
-    dict set held [$net getName] [mob_hold_net $net $net_patches $tech]
-    dict set guides [$net getName] [mob_take_guides $net]
+    set name [$net getName]
+    set swire [mob_hold_net $net [expr {[dict exists $patches $name] ? [dict get $patches $name] : {}}] $tech]
+    set wire [$net getWire]
+    set length [$wire length]
+    $wire detach
+    dict set held $name [list $swire $wire $length [mob_take_guides $net]]
     $net setSpecial
   }
   puts [format "ECO route: %d routed nets held as special wires in %.1f min" [dict size $held] \
     [expr {([clock seconds] - $started) / 60.0}]]
 
-  set route_started [clock seconds]
-  set failed [catch {detailed_route {*}$route_args} message]
-  # A pin without an access point (DRT-1231) on a held net: release that net, take its wires off, and route again
-  if {$failed && [string match *DRT-1231* $message]} {
-    foreach word [regexp -all -inline {[^\s'"]+} $message] {
-      if {![dict exists $held $word]} continue
-      set net [$block findNet $word]
-      odb::dbSWire_destroy [dict get $held $word]
-      $net clearSpecial
-      odb::dbWire_destroy [$net getWire]
-      mob_put_guides $net [dict get $guides $word]
-      dict unset held $word
-      puts "ECO route: released $word and took its wires off after DRT-1231"
-    }
-    set failed [catch {detailed_route {*}$route_args} message]
-  }
+  set failed [catch {detailed_route {*}$route_args -no_pin_access} message]
 
   # Release the held nets whatever the route did, so that no signal net stays special
-  dict for {name swire} $held {
+  set lost 0
+  dict for {name state} $held {
+    lassign $state swire wire length guides
     set net [$block findNet $name]
     odb::dbSWire_destroy $swire
     $net clearSpecial
-    mob_put_guides $net [dict get $guides $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr lost
+    }
+    $wire attach $net
+    if {[[$net getWire] length] != $length} {
+      incr lost
+    }
+    mob_put_guides $net $guides
   }
   if {$failed} {
     error $message
   }
+  if {$lost > 0} {
+    utl::error FLW 990 "$lost held nets did not get their own wires back after the detailed route."
+  }
+}
+
+# Route the nets without wires, holding every other routed regular net. Where the router leaves markers, the nets
+# that they name, held or new, lose their wires and are routed again in a further round, with all else held.
+# route-17's ECO stage left 167 markers after one round (240 nets rerouted, 369 cells added), mostly M2 shorts of new
+# routes against held wires that the router could not move.
+proc mob_route_changed {route_args {rounds 3}} {
+  set block [ord::get_db_block]
+  set report_file [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
+  set started [clock seconds]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    mob_route_round $route_args
+    lassign [mob_marker_nets $report_file] markers nets
+    puts [format "ECO route: round %d left %d markers naming %d nets, %.1f min so far" $round $markers \
+      [llength $nets] [expr {([clock seconds] - $started) / 60.0}]]
+    if {$markers == 0 || $round == $rounds} break
+    set released 0
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {"\\" ""} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+    if {$released == 0} break
+    puts "ECO route: took the wires off $released nets named by the markers"
+  }
   puts [format "ECO route: detailed route of the changed nets took %.1f min" \
-    [expr {([clock seconds] - $route_started) / 60.0}]]
-  return [dict size $held]
+    [expr {([clock seconds] - $started) / 60.0}]]
 }
 
 # Nets whose pins changed between two snapshots (instance name -> master, location, net of each pin). Every net of an
