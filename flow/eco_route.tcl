@@ -243,3 +243,46 @@ proc mob_touched_nets {before after} {
   }
   return $touched
 }
+
+# Finish an ECO stage in a new OpenROAD process, which reads the edited database and routes it with the held nets
+#
+# The held route runs on the database's access points, so the pins of new and resized cells need theirs first: here
+# pin_access computes them on the edited database, with every net still regular. Routing in the same process is not
+# possible: the router keeps the design that pin_access read, with the held nets as regular nets. So this process
+# writes the edited database, its constraints and the variables that the tail script needs, runs the tail script in
+# a new process with the same environment and thread count, and ends.
+proc mob_finish_in_child {stem tail_script variables} {
+  set started [clock seconds]
+  pin_access
+  puts [format "ECO route: pin access of the edited database took %.1f min" \
+    [expr {([clock seconds] - $started) / 60.0}]]
+  set odb_file $::env(RESULTS_DIR)/${stem}_edit.odb
+  set sdc_file $::env(RESULTS_DIR)/${stem}_edit.sdc
+  set state_file $::env(RESULTS_DIR)/${stem}_edit_state.tcl
+  orfs_write_db $odb_file
+  orfs_write_sdc $sdc_file
+  set channel [open $state_file w]
+  foreach name $variables {
+    upvar #0 $name value
+    puts $channel [list set ::$name $value]
+  }
+  close $channel
+  set ::env(MOB_ECO_EDIT_ODB) $odb_file
+  set ::env(MOB_ECO_EDIT_SDC) $sdc_file
+  set ::env(MOB_ECO_EDIT_STATE) $state_file
+  exec [info nameofexecutable] -exit -no_init -no_splash -threads [thread_count] $tail_script >@ stdout 2>@ stderr
+  exit
+}
+
+# Load the edited database in the tail process, with the corners' libraries and the edit's constraints
+proc mob_load_edit {} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(MOB_ECO_EDIT_ODB)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  set ::clock_tree_built 1
+  read_sdc $::env(MOB_ECO_EDIT_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(MOB_ECO_EDIT_STATE)
+}

@@ -26,40 +26,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set started [clock seconds]
 
-# Worst setup and hold slack from the way SRAM outputs into the bank fault registers, where the hit fold ends
-proc mob_fold_slack {label} {
-  set rams [get_cells -filter "ref_name == fakeram7_128x64" *]
-  set outputs [get_pins -of_objects $rams -filter "direction == output"]
-  set folds {}
-  foreach cell [get_cells *] {
-    if {[regexp {u_bank\.fault\S*_reg$} [get_full_name $cell]]} {
-      lappend folds {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
-    }
-  }
-  foreach corner $::env(CORNERS) {
-    set figures {}
-    foreach delay {max min} {
-      set paths [find_timing_paths -from $outputs -to $folds -path_delay $delay -scenes $corner -group_path_count 1]
-      if {[llength $paths] == 0} {
-        utl::error FLW 970 "No path from the way SRAM outputs to the fault registers at $corner."
-      }
-      lappend figures [sta::time_sta_ui [[lindex $paths 0] slack]]
-    }
-    puts [format "ECO fold slack %s: %-5s setup %7.1f ps  hold %7.1f ps  (%d SRAM pins, %d fault register inputs)" \
-      $label $corner {*}$figures [llength $outputs] [llength $folds]]
-  }
-}
-
-proc mob_report_corners {label} {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    puts [format "ECO %s: %-5s setup %8.1f ps (total %10.1f)  hold %8.1f ps (total %10.1f)" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-}
+source $::env(MOB_FLOW)/mob_eco_report.tcl
 
 # Placement and pins of every instance, to find what the change touched
 proc mob_snapshot {} {
@@ -543,64 +510,5 @@ if {$incremental} {
 puts [format "ECO: %s global route took %.1f min" $::env(MOB_ECO_GLOBAL_ROUTE) \
   [expr {([clock seconds] - $global_started) / 60.0}]]
 
-# Record the wires of the untouched nets
-proc mob_wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  return [list [$wire length] [$wire count]]
-}
-set kept_wires [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  dict set kept_wires [$net getName] [mob_wire_print $net]
-}
-
-# Route the changes
-# Every routed net that the patch did not touch is held as it is (flow/eco_route.tcl), so that the detailed router
-# routes only the patched nets and does not go over the whole block again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_mob_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-set route_started [clock seconds]
-mob_route_changed $route_args
-set route_minutes [expr {([clock seconds] - $route_started) / 60.0}]
-
-# Count the untouched nets whose wires the detailed router changed
-set changed_wires 0
-dict for {name print} $kept_wires {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [mob_wire_print $net] ne $print} {
-    incr changed_wires
-  }
-}
-puts "ECO: detailed route changed the wires of $changed_wires of [dict size $kept_wires] untouched nets"
-set report [open $::env(REPORTS_DIR)/6_0_mob_eco_drc.rpt]
-set markers [llength [regexp -all -inline -line {^violation type:} [read $report]]]
-close $report
-
-# Fill and connect supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Slack after, on parasitics extracted from the new routes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_mob_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_mob_eco.spef
-}
-mob_fold_slack after
-mob_report_corners after
-
-puts [format "ECO figures: cells added %d, removed %d, resized %d, moved %d; nets rerouted %d; markers %d;\
-  %d flops restitched; detailed route %.1f min, whole stage %.1f min" \
-  [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
-  $rerouted $markers $restitched $route_minutes [expr {([clock seconds] - $started) / 60.0}]]
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "ECO written to $::env(RESULTS_DIR)/6_1_fill.odb"
+# Route the changes, fill, extract and write the database, in a process of its own (flow/mob_eco_tail.tcl)
+mob_finish_in_child 6_0_mob_eco $::env(MOB_FLOW)/mob_eco_tail.tcl {touched counts rerouted restitched started}

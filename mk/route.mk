@@ -56,7 +56,7 @@ ROUTE_CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow
 ROUTE_GRT_SCRIPTS = flow/grt_pre.tcl flow/grt_post.tcl flow/cts_hold.tcl flow/plan.tcl
 ROUTE_DRT_SCRIPTS = flow/route_post.tcl
 ROUTE_FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
-ROUTE_ECO_SCRIPTS = flow/eco.tcl flow/eco_route.tcl flow/cts_hold.tcl flow/plan.tcl constraints/func.sdc
+ROUTE_ECO_SCRIPTS = flow/eco.tcl flow/eco_tail.tcl flow/eco_route.tcl flow/cts_hold.tcl flow/plan.tcl constraints/func.sdc
 ROUTE_VIEWS_SCRIPTS = flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: route-import dplace cts grt route final eco views
