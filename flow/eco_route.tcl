@@ -177,33 +177,42 @@ proc mob_route_round {route_args} {
 
 # Route the nets without wires, holding every other routed regular net. Where the router leaves markers, the nets
 # that they name, held or new, lose their wires and are routed again in a further round, with all else held.
-# route-17's ECO stage left 167 markers after one round (240 nets rerouted, 369 cells added), mostly M2 shorts of new
-# routes against held wires that the router could not move.
+# route-17's ECO stage left 169 markers after one round (240 nets rerouted, 369 cells added), mostly M2 shorts in the
+# fill strips where the hold cells went, against held wires that the router could not move. Each round runs in a
+# process of its own: a second detailed route in one process works on the router's design of the first and stopped
+# with DRT-0053. The database, constraints and variables go to the next process as in mob_finish_in_child, which
+# then goes on with the tail script; this process ends.
 proc mob_route_changed {route_args {rounds 3}} {
   set block [ord::get_db_block]
+  set round [expr {[info exists ::env(MOB_ECO_ROUND)] ? $::env(MOB_ECO_ROUND) : 1}]
   set report_file [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
   set started [clock seconds]
-  for {set round 1} {$round <= $rounds} {incr round} {
-    mob_route_round $route_args
-    lassign [mob_marker_nets $report_file] markers nets
-    puts [format "ECO route: round %d left %d markers naming %d nets, %.1f min so far" $round $markers \
-      [llength $nets] [expr {([clock seconds] - $started) / 60.0}]]
-    if {$markers == 0 || $round == $rounds} break
-    set released 0
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {"\\" ""} $name]]
-      }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr released
-    }
-    if {$released == 0} break
-    puts "ECO route: took the wires off $released nets named by the markers"
+  mob_route_round $route_args
+  lassign [mob_marker_nets $report_file] markers nets
+  puts [format "ECO route: round %d left %d markers naming %d nets, %.1f min" $round $markers \
+    [llength $nets] [expr {([clock seconds] - $started) / 60.0}]]
+  if {$markers == 0 || $round >= $rounds} {
+    return
   }
-  puts [format "ECO route: detailed route of the changed nets took %.1f min" \
-    [expr {([clock seconds] - $started) / 60.0}]]
+  set released 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+  if {$released == 0} {
+    return
+  }
+  puts "ECO route: took the wires off $released nets named by the markers; round [expr {$round + 1}] follows"
+  orfs_write_db $::env(MOB_ECO_EDIT_ODB)
+  set ::env(MOB_ECO_ROUND) [expr {$round + 1}]
+  exec [info nameofexecutable] -exit -no_init -no_splash -threads [thread_count] $::env(MOB_ECO_TAIL) \
+    >@ stdout 2>@ stderr
+  exit
 }
 
 # Nets whose pins changed between two snapshots (instance name -> master, location, net of each pin). Every net of an
@@ -270,6 +279,8 @@ proc mob_finish_in_child {stem tail_script variables} {
   set ::env(MOB_ECO_EDIT_ODB) $odb_file
   set ::env(MOB_ECO_EDIT_SDC) $sdc_file
   set ::env(MOB_ECO_EDIT_STATE) $state_file
+  set ::env(MOB_ECO_TAIL) $tail_script
+  set ::env(MOB_ECO_ROUND) 1
   exec [info nameofexecutable] -exit -no_init -no_splash -threads [thread_count] $tail_script >@ stdout 2>@ stderr
   exit
 }

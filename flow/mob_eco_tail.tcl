@@ -28,7 +28,11 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_mob_eco_drc.rpt -verbos
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-set route_started [clock seconds]
+# Rounds run in processes of their own (flow/eco_route.tcl); the route's time counts from the first
+if {![info exists ::env(MOB_ECO_ROUTE_STARTED)]} {
+  set ::env(MOB_ECO_ROUTE_STARTED) [clock seconds]
+}
+set route_started $::env(MOB_ECO_ROUTE_STARTED)
 mob_route_changed $route_args
 set route_minutes [expr {([clock seconds] - $route_started) / 60.0}]
 
