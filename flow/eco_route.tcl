@@ -178,11 +178,13 @@ proc mob_route_round {route_args} {
 # Route the nets without wires, holding every other routed regular net. Where the router leaves markers, the nets
 # that they name, held or new, lose their wires and are routed again in a further round, with all else held.
 # route-17's ECO stage left 169 markers after one round (240 nets rerouted, 369 cells added), mostly M2 shorts in the
-# fill strips where the hold cells went, against held wires that the router could not move. Each round runs in a
+# fill strips where the hold cells went, against held wires that the router could not move; a second round on the
+# 161 nets that they named stood at 473 after 14 iterations, so MOB_ECO_ROUTE_ROUNDS is 1. Each round runs in a
 # process of its own: a second detailed route in one process works on the router's design of the first and stopped
 # with DRT-0053. The database, constraints and variables go to the next process as in mob_finish_in_child, which
 # then goes on with the tail script; this process ends.
-proc mob_route_changed {route_args {rounds 3}} {
+proc mob_route_changed {route_args} {
+  set rounds $::env(MOB_ECO_ROUTE_ROUNDS)
   set block [ord::get_db_block]
   set round [expr {[info exists ::env(MOB_ECO_ROUND)] ? $::env(MOB_ECO_ROUND) : 1}]
   set report_file [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]

@@ -102,10 +102,16 @@ export MOB_HOLD_MEND_MARGIN = 5
 export MOB_ECO_SETUP_REPAIR = 0
 # Hold, slew and capacitance are repaired on the routed database only when at most this many pins fail them.
 # route-16's routed database had 159 pins below the hold margin and 117 over the slew or capacitance limit, so a
-# bound of 100 left both as they were; 300 takes them in, while a block whose earlier stages failed far more pins
-# still keeps its routes.
-export MOB_ECO_HOLD_MAX_PINS = 300
-export MOB_ECO_ELECTRICAL_MAX_PINS = 300
+# bound of 100 left both as they were. With 300, route-17's ECO stage repaired 228 hold pins and 85 slew pins (369
+# cells) and took hold at FF from -62.0 ps to -13.8 ps on its estimate, but the cells went into the fill strips, where
+# the detailed route of their 240 nets, with every other net held, left 169 markers (62 of them M2 shorts) and a
+# second round on the nets that the markers named made them worse (473 after 14 iterations; runs/eco-7.rst). A
+# routed database with shorts is worse than one with hold misses, so the base's ECO stage changes nothing for now and
+# its misses stand in the sign-off report.
+export MOB_ECO_HOLD_MAX_PINS = 0
+export MOB_ECO_ELECTRICAL_MAX_PINS = 0
+# Rounds of the ECO's held detailed route (flow/eco_route.tcl); see above for why a second round is not run.
+export MOB_ECO_ROUTE_ROUNDS = 1
 # The ECO stage runs a full global route after its edits. It routes only the nets that have no wires, so on
 # route-10 it gave 68,667 um of new routes in 4.4 minutes at four threads, where the incremental global route
 # (incremental) stayed on one thread for over 15 minutes.
