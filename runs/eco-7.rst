@@ -72,3 +72,20 @@ places where the hold cells went: the south fill strip (x 80 to 100 um, y 10
 to 20 um) and the north-east corner of the north strip (x 150 to 170 um, y 110
 to 120 um). The stage therefore routes again, in up to three rounds, the nets
 that the markers name, held or new, with all else held.
+
+A second round took the wires off the 161 nets that the 169 markers named (held
+nets beside the new ones among them) and routed them with all else held. It
+began at 3,013 markers after iteration 0 and stood at 1,530, 1,362, 1,059, 935,
+871, 798, 754, 743, 657, 552, 505 and 473 after iterations 1 to 12, worse than
+the first round's end, and was stopped there. The cells that the base's
+repair adds sit in the fill strips, whose regions hold flops at about half their
+area, and the held wires around them leave the new nets no room.
+
+Decision: the base's ECO stage no longer changes the routed database (its hold
+and electrical bounds are 0), so ``route-17`` is signed off on its final
+database as detailed routing left it, with its hold and slew misses listed; the
+held route stays for the ECO revision, whose cells go into the compare
+channels, and runs one round (``MOB_ECO_ROUTE_ROUNDS``).
+
+Not done: releasing every net within a window around the markers, or placing
+the hold cells outside the fill strips, which might let the routes close.
