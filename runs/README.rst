@@ -504,13 +504,23 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 
      - 
    * - ``route-17``
-     - 16ca786, clean clone beside the locked limits
-     - ``make signoff``, stopped in the base's ECO stage; WNS and hold from the final stage's report on the routes
-     - −122.3
-     - −38,986.2
+     - 16ca786, clean clone beside the locked limits, carried on at c217772 from the ECO stage
+     - ``make signoff`` to its end; WNS, TNS and hold from ``signoff`` (SIGNOFF FAIL)
+     - −117.7
+     - −38,710
      - −62.0
      - none
-     - 16 markers after iteration 21
+     - 16 markers after iteration 21; DRC passes, LVS 2 shorts
+     - 7,985.9
+     - 54,900
+   * - ``eco-7``
+     - 01508de to c217772, on ``route-17``'s final database
+     - held detailed route of ECO changes: trials with 300 nets, and the base's ECO stage (240 nets, 369 cells)
+     - 
+     - 
+     - 
+     - 
+     - 169 markers after one round, 473 during a second
      - 
      - 
 
@@ -578,7 +588,11 @@ without resistance-aware assignment on ``route-15``'s tree
 ``route-17`` is ``make signoff`` from a clean clone of commit 16ca786 (the
 flow of ``route-16`` with the ECO stage's repair bounds at 300 pins); its
 detailed routing left 16 markers after iteration 21, and it was stopped in
-the base's ECO stage (``runs/route-17.rst``). ``grt-8`` tries a later SRAM clock
+the base's ECO stage (``runs/route-17.rst``); carried on in the same clone and build at commit
+c217772, it ran the ECO stage, the views and ``signoff`` (SIGNOFF FAIL), and
+its figures replace those of ``route-11`` in ``runs/signoff.csv`` and
+``signoff/pending``. ``eco-7`` routes an ECO with the untouched nets held
+(``runs/eco-7.rst``). ``grt-8`` tries a later SRAM clock
 and a slew repair after the setup pass on its placement
 (``runs/grt-8.rst``).
 ``markers-1`` is no run of the flow: it maps the detailed-route markers of

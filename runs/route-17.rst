@@ -94,14 +94,61 @@ slack went -62.0, -25.8, -13.8 ps, and 41 pins were left short of a full
 chain by their setup slack). It added 369 instances and took the wires off
 2,133 nets, which its detailed route then had to route again.
 
-What was not reached
---------------------
+The first ECO detailed route
+----------------------------
 
 The ECO stage's detailed route went over the whole block: 17,003 markers
 after iteration 0 (about 21 minutes at 14 threads). The run was stopped by
-hand in its iteration 1, before the stage's figures after repair, the views
-and sign-off.
-The final stage's IR report had printed a worst drop of 12.4 mV (1.97%) on
-the flow's own power estimate, not sign-off's. The stamps up to the final
-stage were written, so ``make signoff`` in the same clone and build carries
-on from the ECO stage.
+hand in its iteration 1. The final stage's IR report had printed a worst drop
+of 12.4 mV (1.97%) on the flow's own power estimate, not sign-off's.
+
+Continued to sign-off
+---------------------
+
+``make signoff SIGNOFF_RECORD=--record NUM_CORES=8 ROUTE_NUM_CORES=14`` was
+then run again in the same clone and build, checked out at later commits of
+the flow. The stages up to the final one were up to date by content (their
+inputs had not changed since 16ca786), so the run took them as built. The
+ECO stage was redone: first with the held detailed route of ``eco-7``, whose
+markers (169 after one round, 473 during a second) led to the base's ECO
+stage changing nothing on the routed database (commit c217772, hold and
+electrical bounds 0). From that commit the ECO stage read the final database
+(the same figures as above, ``ECO before``), counted 227 pins below 5 ps of
+hold and 212 over the slew or capacitance limit, changed nothing, and wrote
+the database again; then the views, ``signoff`` in full and the project's own
+checks ran. The base revision took 34 minutes from the ECO stage.
+
+``signoff`` (1.6d) on ``mob``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mob (not signed off): 23 passed; failed: lvs; open: routing, slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.11769 ns, u_lpt.bank[0].u_bank.set_low[5]_reg/QN to
+     u_lpt.bank[0].u_bank.way[0].u_ram.u_macro/wd_in[32]; 948 of 16413 endpoints miss, by 38.71 ns in all
+   fail hold/func/SS: -0.02927 ns; 20 of 16410 endpoints miss
+   fail hold/func/TT: -0.045886 ns; 24 of 16410 endpoints miss
+   fail hold/func/FF: -0.062029 ns, u_sb.release_stage_valid[0]_reg/QN to u_sb.release_stage_valid[1]_reg/D;
+     137 of 16410 endpoints miss, by 1.342 ns in all            (shift: the same)
+   fail slew/func/SS: 200 pins over; worst place10114/A 0.7084 ns (at most 0.32)   (TT 87, FF 91)
+   fail capacitance/func/SS: 1 pins over; worst _65618_/Y 46.43 fF (at most 46.08)
+   fail port_skew/func/SS/clk: 0.069937 ns (at most 0.0625); 27 of 2694 port registers over
+   fail slew/func/TT (clock pins): 76.274 ps (at most 60), u_sb.release_stage_valid[1]_reg/CLK; 1 of 7435 pins over
+   fail rules/Metal_Spacing/M4: 12 (the SRAM joints); rules/Metal_Spacing/M3: 2 (VSS, x 78.113 um);
+     rules/Short/M2: 1; rules/Short/M3: 1 (bank 0's channel, x 78.1 to 78.2 um, y 51.7 to 53.7 um)
+   lvs shorts: 2 shorts: VDD to net9760, _00697_ to u_lpt.bank[0].u_bank.ram_wdata[342]; opens: 0 of 56532 nets
+   drc: deck ran 258 rules, pass; ir: 1.80% (12.6 mV) VSS, 1.80% VDD, pass; power 59.18 mW at TT (36.6 mW macros)
+
+Against ``route-11`` (the last sign-off): setup -324.4 to -117.7 ps at SS
+(931 to 948 endpoints), hold at FF -56.5 to -62.0 ps (739 to 137
+endpoints), slew at SS 140 to 200 pins, port-register skew 63.7 to 69.9 ps
+(80 to 27 registers over), markers 13 to 16, and LVS from clean to the two
+shorts of bank 0's channel. DRC passes, IR drop 1.87% to 1.80%.
+
+The project's own checks on the final database passed: ``scan-shift`` (9
+chains, 7,435 flops), ``vt-share`` (SLVT 4,724 of 54,900 cells, 8.6%),
+``xcheck`` (13 of 13 control outputs known) and ``no-path`` (none of 2 pairs).
+``runs/signoff.csv`` holds this run's recorded figures.
+
+Not checked: the four markers in bank 0's channel were not traced to their
+cause.

@@ -3,16 +3,16 @@ mob,bench_alias_latency_cycles,4
 mob,bench_cycles,2631
 mob,bench_fwd_latency_cycles,4
 mob,bench_ops_per_cycle,3
-mob,cell_area_um2,7829.14
+mob,cell_area_um2,7985.92
 mob,core_area_um2,24854.9
 mob,die_area_um2,26275.3
 mob,excepted_endpoints,672
 mob,exceptions,10
-mob,hold_slack_ns,-0.057405
+mob,hold_slack_ns,-0.062029
 mob,max_delays_ns,1.25
 mob,period_ns,1.25
-mob,power_mw,58.7082
-mob,setup_slack_ns,-0.324388
+mob,power_mw,59.1755
+mob,setup_slack_ns,-0.117695
 mob,synth_cells,42140
 mob,timed_endpoints,35646
-mob,wire_length_um,939403
+mob,wire_length_um,968814

@@ -10,9 +10,9 @@ two-line write combiner to the L1 as 512-bit line writes, and the front end's
 level in ASAP7 at 800 MHz with 19 SRAM macros (16 `fakeram7_128x64` way
 memories and 3 `fakeregfile_64x64` store-data copies).
 
-![Routed layout of mob, run route-11](runs/route-11-layout.png)
+![Routed layout of mob, run route-17](runs/route-17-layout.png)
 
-*Final database of run `route-11` (commit 0d4c1c7), drawn by `flow/final_image.tcl` (the
+*Routed database of run `route-17` (commit 16ca786), drawn by `flow/final_image.tcl` (the
 script of `make layout-image`) without the signal wires: 16 way SRAMs in four
 columns at the centre and the three store-data copies west and east (outlines),
 store-buffer entries (green) beside the west copies, set state (yellow) at the
@@ -28,66 +28,43 @@ collision rules in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` is `route-11`
-(commit 0d4c1c7, clean clone placed beside the locked limits, 288 minutes):
-it built `mob` to the GDS with detailed routing run to iteration 21, ran the
-ECO stage and the hand-off views, `signoff` in full and the project's own
-checks on the final database. The router left 13 markers, DRC found no
-violation and LVS no short or open. `signoff` ended SIGNOFF FAIL: 22 checks
-pass, drc and lvs failed only because their pending rows no longer covered a
-miss (the rows are now removed), clocks failed on a port-register skew of
-63.7 ps against 62.5 ps, and routing, slack and electrical fail as listed in
+The design is **not signed off**. The last `make signoff` is `route-17`: a
+clean clone of commit 16ca786 built `mob` from an empty build folder to the
+GDS (detailed routing to iteration 21, 3 h 28 min at 14 threads), and the same
+clone and build were carried on at commit c217772, whose changes touch only
+the ECO stages, so the stages before them were up to date by content. The
+ECO stage, the hand-off views, `signoff` in full and the project's own checks
+then ran on the final database. `signoff` ended SIGNOFF FAIL for `mob`: 23
+checks pass (DRC, IR drop, power, equivalence, gate-level simulation, the
+bench, coverage and mutants among them), LVS fails on two shorts, and
+routing, slack, clocks and electrical are open as listed in
 `signoff/pending`. The figures below and in `runs/signoff.csv` come from
-`route-11` unless a row names another run.
+`route-17` unless a row names another run.
 
-Timing got worse with the clean routes (setup −324.4 ps, hold −57.4 ps), as
-the global-route stage's last report (−318.1 ps) had foretold. The flow has
-changed since commit 0d4c1c7, and no `make signoff` has reached sign-off on
-the changes yet. The tree step mends the hold of paths from input ports to a
-wider margin (838 port-path hold cells), the ECO stage of the base reads the
-constraints again on the routed tree, so its hold count matches sign-off's,
-and every hold margin of the flow acts as given (before, they acted as 0 ps).
-A gap of one M4 track between the way SRAMs of a column, which would remove
-the cause of 12 of the 13 markers, placed well (`place-12`) but left 20
-overflows at global routing (`route-12`), so the columns stay flush.
+Against `route-11`, the sign-off before, setup at SS improved from −324.4 to
+−117.7 ps and the hold misses at FF fell from 739 to 137 endpoints (worst
+−62.0 ps), from the flow's clock nets on M5 to M7, the port paths' hold
+margin and the setup pass at global route. The router left 16 markers: 12 at
+the joints of the flush SRAM columns, which no routing can mend, and four in
+one spot of bank 0's channel, two of them shorts, which LVS reports.
 
-Resistance-aware layer assignment took setup at global route to +1.6 ps
-(`grt-5`), but it moved about 130,000 um of guides onto M6 and M7, and
-detailed routing then stalled on M6 shorts (`route-14`: 6,735 markers after
-iteration 10 against `route-11`'s 350). Given only to the incremental routes
-after the repairs it loaded M6 and M7 just as much (`route-15`, stopped), so
-the flow now uses it on no route. Without it the clock nets through the fill
-strips detour on the platform's layers (port registers up to +149.8 ps from
-the mean on the global routes); with the clock nets on M5 to M7 the port
-registers sit at −26.0 to +63.7 ps and the stage's last report reads −59.7
-ps of setup, against −277.0 ps on the platform's layers (`grt-7`). A setup
-pass on the stage's final routes gained 126.8 ps in one case and lost 50.0 ps
-in the other; the flow keeps one pass, which leaves −109.7 ps at global
-route. Detailed routing of that global route (`route-16`, commit 3a51bad)
-converged again: 35 markers after iteration 21 in 3 h 36 min at 14 threads,
-12 of them the SRAM joints and none on M6. On its routes the flow's own
-figures (the base's ECO stage, not sign-off) read setup −163.8 ps at SS
-(against −324.4 ps in `route-11`), hold −30.7 ps at SS and −63.8 ps at FF,
-159 pins below 5 ps of hold (672) and 117 over slew or capacitance (173).
-The run was stopped before its views and sign-off, so the target table
-still gives `route-11`'s sign-off figures. A clean run of the same flow from an
-empty build (`route-17`, commit 16ca786, with the ECO stage's repair bounds
-raised from 100 to 300 pins so that those pins are repaired) read −54.7 ps
-of setup at global route and left 16 markers after iteration 21 (3 h 32 min
-at 14 threads): the 12 SRAM joints and one spot of four in bank 0's channel,
-two of them shorts. On its routes the flow's own figures read setup −117.7
-ps at SS and hold −62.0 ps at FF; the ECO stage, now within its bounds,
-repaired 85 slew and capacitance pins and 228 hold pins (346 hold buffers)
-and was stopped in its detailed route, before sign-off. Trials on its placement
-(`grt-8`) did not help: an SRAM clock fed beside the leaf buffers took
-setup at global route to −312.1 ps, and a slew repair after the setup pass
-to −82.8 ps (−109.3 ps with setup repair after it). A clean run on flush columns
-had stopped when the global router aborted with GRT-0183 in its incremental
-route at 14 threads (`route-13`); the global route runs at 4 threads, where
-it has finished every time since.
+The ECO stage on the routed database changes nothing in `route-17`. With
+repair bounds of 300 pins it had repaired 228 hold and 85 slew pins (369
+cells, hold at FF to −13.8 ps on its estimate), but those cells sit in the
+fill strips, and their detailed route left markers: first the router went
+over the whole block again (17,003 markers after iteration 0), and with every
+untouched net held (`flow/eco_route.tcl`, which now routes only the changed
+nets) it left 169 markers, 62 of them M2 shorts, and 473 during a second
+round (`runs/eco-7.rst`). A database with shorts is worse than one with hold
+misses, so the bounds are 0 and the misses stand in the sign-off report.
 
-Larger placement-region boxes (flops at 35% in place of 50%, `grt-4`) did
-not help: global wire grew 11%, and global routing ended with overflow.
+Trials on `route-17`'s placement (`grt-8`) did not help: an SRAM clock fed
+beside the leaf buffers took setup at global route to −312.1 ps, and a slew
+repair after the setup pass to −82.8 ps (−109.3 ps with setup repair after
+it). Resistance-aware layer assignment made detailed routing stall on M6
+(`route-14`, `route-15`), larger placement-region boxes overflowed
+(`grt-4`), and a gap between the SRAMs of a column overflowed at global
+route (`route-12`).
 
 ## RTL freeze
 
@@ -102,29 +79,29 @@ floorplan (`make check-floorplan`).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained rate, `ops_per_cycle` | at least 2.99 | 3.000 | `signoff` bench, `route-11` |
-| Load address to forwarded bytes | at most 5 cycles | 4 | `signoff` bench, `route-11` |
-| Store to alias fault | at most 4 cycles | 4 | `signoff` bench, `route-11` |
-| Line and branch coverage, all runs | 90% each | 100% of lines, 99.5% of branches (190 of 191) | `signoff` coverage, `route-11` |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff` mutants, `route-11` |
+| Sustained rate, `ops_per_cycle` | at least 2.99 | 3.000 | `signoff` bench, `route-17` |
+| Load address to forwarded bytes | at most 5 cycles | 4 | `signoff` bench, `route-17` |
+| Store to alias fault | at most 4 cycles | 4 | `signoff` bench, `route-17` |
+| Line and branch coverage, all runs | 90% each | 100% of lines, 99.5% of branches (190 of 191) | `signoff` coverage, `route-17` |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff` mutants, `route-17` |
 | Die area (locked goal) | at most 26,300 um² | 26,275 um² (204.88 x 128.25 um) | `make check-floorplan`, `place-10` |
 | Store-buffer entries | 32 to 44, nearest 48,000 cells | 38 (48,028 by the cost line) | `synth-32`, `synth-40` |
 | Cells (ceiling 96,000) | about 48,000 with clock tree and repair | 42,140 synthesized, 46,050 placed, 60,273 instances after the tree and the repairs at global route, 5,826 of them hold buffers | `place-10`, `route-7` |
-| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −324.4 ps at SS, 931 of 16,413 endpoints (−318.1 ps in the global-route stage's last report); −53.0 ps at TT, +94.0 ps at FF; `scan_en` max delay met; SRAM paths are estimates | `signoff` slack, `route-11` |
-| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −57.4 ps at SS, −56.5 ps at FF (739 endpoints) in both modes, worst at the fill bus inputs | `signoff` slack, `route-11` |
-| SLVT share | at most 25% of cells | 8.33% on the final database | `make vt-share`, `route-11` |
+| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −117.7 ps at SS, 948 of 16,413 endpoints (38.7 ns in all; −54.7 ps in the global-route stage's last report), worst from bank 0's set predecode to a way SRAM's write data; `scan_en` max delay met; SRAM paths are estimates | `signoff` slack, `route-17` |
+| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −29.3 ps at SS (20 endpoints), −45.9 ps at TT, −62.0 ps at FF (137 endpoints, 1.34 ns in all) in both modes, worst in the store buffer's release stage | `signoff` slack, `route-17` |
+| SLVT share | at most 25% of cells | 8.60% on the final database (4,724 of 54,900 cells) | `make vt-share`, `route-17` |
 | Core utilization | 52% at the start | 52.27% at the floorplan, 58.0% routed with the tree and repair cells | `make check-floorplan`, `place-10`; `signoff` placement, `route-11` |
 | Cell area in each compare channel | at most 70% of its sites | 34.5% and 31.4% | `make check-floorplan`, `place-10` |
 | Global-route overflow | none | none, with M2 to M4 held back by 40%, 30% and 25% | `route-7` |
-| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | port-register skew 63.7 ps at SS (fails, 80 of 2,694 port registers over), clock-pin slew 26 ps, insertion 402 ps at SS | `signoff` clocks, `route-11` |
-| Power at the typical corner | reported | 58.7 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-11` |
-| Slew and capacitance | Liberty's and the SDC's limits | 140 pins over the slew limit at SS, 88 at FF, none over capacitance | `signoff` electrical, `route-11` |
-| Static IR drop | at most 3% per rail | 1.87% (13.1 mV), fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-11` |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `signoff` routing, `route-11` |
-| Router markers, DRC, LVS, antennas | none beyond a stock block's | 13 router markers after iteration 21, 12 of them SRAM pins on the joints of the flush SRAM columns; DRC 0 violations; LVS no short and no open; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-11` |
-| Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk` (`route-7`); `make scan-shift` flushes all 9 chains, 7,435 flops, of the final database | `route-7`, `route-11` |
-| No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none on the final database | `make no-path`, `route-11` |
-| Control outputs known after reset, four-state | every one | all 13 known on the final netlist | `make xcheck`, `route-11` |
+| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | port-register skew 69.9 ps at SS (fails, 27 of 2,694 port registers over), 59.6 ps at TT and 55.5 ps at FF; clock-pin slew 76.3 ps at TT on one of 7,435 pins (fails, limit 60 ps); mean port-register arrival 390 ps at SS | `signoff` clocks, `route-17` |
+| Power at the typical corner | reported | 59.2 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-17` |
+| Slew and capacitance | Liberty's and the SDC's limits | 200 pins over the slew limit at SS, 87 at TT, 91 at FF; 1 over capacitance (46.4 fF against 46.08 fF) | `signoff` electrical, `route-17` |
+| Static IR drop | at most 3% per rail | 1.80% (12.6 mV) on each rail, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-17` |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `signoff` routing, `route-17` |
+| Router markers, DRC, LVS, antennas | none beyond a stock block's | 16 router markers after iteration 21: 12 SRAM pins on the joints of the flush SRAM columns, 4 in one spot of bank 0's channel (2 M3 spacing, 2 shorts); DRC passes; LVS 2 shorts (those markers), no open; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-17` |
+| Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk` (`route-7`); `make scan-shift` flushes all 9 chains, 7,435 flops, of the final database | `route-7`, `route-17` |
+| No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none on the final database | `make no-path`, `route-17` |
+| Control outputs known after reset, four-state | every one | all 13 known on the final netlist | `make xcheck`, `route-17` |
 
 ### ECO revision `mob_eco`
 
@@ -154,15 +131,17 @@ Closed:
   fails (`make model-bad`).
 - Placed setup timing at SS with ideal clocks, on the designed floorplan
   (`place-9`, unchanged in `place-10`).
-- `make signoff` from a clean clone beside the locked limits to its end
-  (`route-11`, 288 minutes): GDS, the ECO stage, the hand-off views (GDS,
-  LEF, netlist, SDC for each mode, and SPEF and Liberty for each corner, one
-  OpenROAD run a corner), `signoff` in full and the project's own checks.
-- On the final database of `route-11`: the lock comparison, logic
+- `make signoff` to its end (`route-17`: a clean clone of 16ca786 to the
+  GDS, carried on at c217772 for the ECO stage onwards): GDS, the ECO stage,
+  the hand-off views (GDS, LEF, netlist, SDC for each mode, and SPEF and
+  Liberty for each corner, one OpenROAD run a corner), `signoff` in full and
+  the project's own checks. `route-11` (commit 0d4c1c7) ran the same from a
+  clean clone in one go (288 minutes).
+- On the final database of `route-17`: the lock comparison, logic
   equivalence, the RTL match, gate-level simulation of the final netlist,
   size, crossings, structure, placement, macros, the supply grid, power,
-  static IR drop at the bumps, corners, parasitics, the goals and the
-  constraint checks, and DRC and LVS of the GDS (`signoff`).
+  static IR drop at the bumps, corners, parasitics, the goals, the
+  constraint checks and DRC of the GDS (`signoff`).
 - The project's own checks on the same database, run by `make signoff`:
   four-state reset on the final netlist (`make xcheck`), scan shift through
   all nine chains, SLVT share and the no-path check of design review R7 and
@@ -174,37 +153,26 @@ Closed:
 
 Open:
 
-- Timing is not met. In `route-11` setup misses by 324.4 ps at SS (931
-  endpoints) on bank 0's paths across the SRAM columns to the way 4 write
-  data, and hold by 57.4 ps (739 endpoints at FF), worst at the fill bus
-  inputs; 140 pins break the slew limit at SS. The port-register skew is
-  63.7 ps against 62.5 ps, with the first fill stage clocked up to 64 ps after
-  the mean. Resistance-aware layers made detailed routing converge far slower
-  (`route-14`, stopped) and are off; the current flow (clock nets on M5 to
-  M7, port hold cells, one setup pass) reads −109.7 ps of setup at global
-  route (`grt-7`), so setup is not expected to close in `route-16` either.
-- Detailed routing runs to iteration 21. In `route-11` it took 3 h 25 min at
-  10 threads and left 13 markers; DRC and LVS are clean. Twelve of the
-  markers are read-data pins of way SRAMs on the joints of the flush SRAM
-  columns, which no routing can mend (`runs/markers-2.rst`), and one is M3
-  spacing to VSS in bank 0's channel. A gap of 2.16 um between the SRAMs of
-  a column squeezed the set state regions until global placement diverged
-  (`place-11`). One M4 track (0.144 um) between them placed and passed the
-  floorplan check (`place-12`), but the first global route of that placement
-  ended with 20 overflows on M2, M4 and M6 and 7% more wire than the flush
-  columns' (`route-12`), so the flow keeps the columns flush. The bar of a
-  clean route in about two hours at 12 threads is not met.
-- The ECO stage changes the routed block only when at most 300 pins fail hold
-  and at most 300 break slew or capacitance (100 each up to `route-16`),
-  since any change makes the
-  detailed router go over the whole block again (a trial on the `route-5`
-  database, `runs/route-6.rst`). In `route-11` it found 672 pins below 0 ps
-  of hold (its 5 ps margin acted as 0, since mended) and 173 over slew, and
-  changed nothing. On the database of `route-10`, read again with the
-  constraints resolved on the routed tree, it counts 476 pins below 5 ps.
-  In `route-17` it found 228 hold and 85 slew or capacitance pins, repaired
-  them and took the wires off 2,133 nets; that run was stopped in the
-  stage's detailed route, so the repair's routed result is not measured.
+- Timing is not met. In `route-17` setup misses by 117.7 ps at SS (948
+  endpoints), worst from bank 0's set predecode across the SRAM columns to a
+  way SRAM's write data, and hold by 62.0 ps at FF (137 endpoints), worst in
+  the store buffer's release stage; 200 pins break the slew limit at SS and
+  one the capacitance limit. The port-register skew is 69.9 ps against
+  62.5 ps, and one clock pin has 76.3 ps of slew at TT against 60 ps.
+- Detailed routing runs to iteration 21 and took 3 h 28 min at 14 threads in
+  `route-17`; the bar of a clean route in about two hours at 12 threads is
+  not met. It left 16 markers. Twelve are read-data pins of way SRAMs on the
+  joints of the flush SRAM columns, which no routing can mend
+  (`runs/markers-2.rst`); a gap of 2.16 um between the SRAMs of a column made
+  global placement diverge (`place-11`), and one M4 track placed
+  (`place-12`) but overflowed at global route (`route-12`), so the columns
+  stay flush. Four lie in one spot of bank 0's channel (x 78.1 um, y 51.7 to
+  54.0 um), two of them shorts that LVS reports; they were not traced.
+- The ECO stage on the routed database changes nothing (bounds 0): the
+  cells of its hold and slew repair went into the fill strips, where their
+  held detailed route left 169 markers (`runs/eco-7.rst`). The held route
+  itself (`flow/eco_route.tcl`) routes only the changed nets in minutes where
+  the router had gone over the whole block.
 - The power grid keeps its M7 straps (about 10% of M7) between the M6 straps
   and the M8 and M9 mesh. The global router already takes them off M7's
   capacity, and M7 carries 1% of the markers (`runs/markers-1.rst`), so they
