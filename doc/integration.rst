@@ -206,14 +206,14 @@ Power
 
 At full rate the 16 way SRAMs take 2.0 mW each and the three data copies
 1.5 mW each, 36.5 mW in all (estimates). The sign-off power run of
-``route-11``, with the bench's workload activity at the typical corner, gives
-58.7 mW for the block, 36.6 mW of it in the macros. Both macro figures rest on
+``route-17``, with the bench's workload activity at the typical corner, gives
+59.2 mW for the block, 36.6 mW of it in the macros. Both macro figures rest on
 the specification's estimates, since the SRAM views are typical-only.
 
 The static IR drop within the block must stay within 3% of the supply on each
 rail, with the mesh fed at the bump points on M9 listed in
-``signoff/mob_bumps.toml``. In ``route-11`` the worst rail drops 1.87%
-(13.1 mV) at that power, an estimate for the same reason. That is the block's share only, and the chip's own drop from
+``signoff/mob_bumps.toml``. In ``route-17`` the worst rail drops 1.80%
+(12.6 mV) at that power, an estimate for the same reason. That is the block's share only, and the chip's own drop from
 the bumps to the supply adds to it, so the chip budget must leave the block
 3% and count its own drop on top.
 
@@ -276,8 +276,10 @@ Not signed off
 
 Neither revision is signed off. The README's tables give each target against
 the last measured run, and ``signoff/pending`` lists every check of ``mob``
-that fails, with its best figure and cause: setup at SS, hold, slew, the
-router's markers at the SRAM column joints and the port-register skew, as
-they stood at the last completed sign-off run. ``mob_eco`` has been placed
+that fails, with its best figure and cause, as they stood at the last
+completed sign-off run (``route-17``): setup at SS (-117.7 ps), hold (-62.0 ps
+at FF), slew and one capacitance pin, the router's markers at the SRAM column
+joints and in one spot of bank 0's channel, whose two shorts LVS reports, the
+port-register skew (69.9 ps against 62.5 ps) and one clock pin's slew at TT. ``mob_eco`` has been placed
 and patched but not routed to a final database, so it has no views yet.
 Integrate against these views only for floorplanning and early timing.
