@@ -54,6 +54,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the database before extraction: extract_parasitics drops the wires' patches, and in route-17's ECO revision,
+# written after it, sign-off read no patch on any wire (thousands of corner-spacing and V1 enclosure markers)
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Slack after, on parasitics extracted from the new routes
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -69,6 +74,4 @@ puts [format "ECO figures: cells added %d, removed %d, resized %d, moved %d; net
   [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
   $rerouted $markers $restitched $route_minutes [expr {([clock seconds] - $started) / 60.0}]]
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "ECO written to $::env(RESULTS_DIR)/6_1_fill.odb"

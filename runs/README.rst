@@ -591,7 +591,9 @@ detailed routing left 16 markers after iteration 21, and it was stopped in
 the base's ECO stage (``runs/route-17.rst``); carried on in the same clone and build at commit
 c217772, it ran the ECO stage, the views and ``signoff`` (SIGNOFF FAIL), and
 its figures replace those of ``route-11`` in ``runs/signoff.csv`` and
-``signoff/pending``. ``eco-7`` routes an ECO with the untouched nets held
+``signoff/pending``; it then built the ECO revision's first routed layout and
+signed it off (SIGNOFF FAIL; its figures are the ``mob_eco`` rows of
+``runs/signoff.csv``). ``eco-7`` routes an ECO with the untouched nets held
 (``runs/eco-7.rst``). ``grt-8`` tries a later SRAM clock
 and a slew repair after the setup pass on its placement
 (``runs/grt-8.rst``).

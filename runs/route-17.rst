@@ -152,3 +152,48 @@ chains, 7,435 flops), ``vt-share`` (SLVT 4,724 of 54,900 cells, 8.6%),
 
 Not checked: the four markers in bank 0's channel were not traced to their
 cause.
+
+The ECO revision
+----------------
+
+The same run then built ``mob_eco`` on that final database (``make
+eco-views``: the patch at the compares, its placement, the held detailed
+route of ``flow/eco_route.tcl`` and the views) and ran ``signoff`` on it. The
+stage's log:
+
+.. code-block:: text
+
+   ECO: 212 pins over the slew or capacitance limit, over the bound of 0, so they are not repaired
+   ECO: 230 pins below a hold slack of 5 ps, over the bound of 0, so hold is mended only at the new flops
+   ECO: full global route took 2.7 min
+   ECO route: pin access of the edited database took 2.4 min
+   ECO route: 55856 routed nets held as special wires in 0.8 min
+   ECO route: round 1 left 306 markers naming 264 nets, 23.2 min
+   ECO: detailed route changed the wires of 0 of 56273 untouched nets
+   ECO fold slack after: slow  setup  -747.7 ps  hold   208.9 ps  (1024 SRAM pins, 10 fault register inputs)
+   ECO after: slow  setup  -1864.5 ps (total   -54492.1)  hold   -138.3 ps (total    -1499.1)
+   ECO after: fast  setup   -835.2 ps (total    -3313.6)  hold   -186.5 ps (total    -3621.1)
+   ECO figures: cells added 173, removed 3, resized 0, moved 0; nets rerouted 427; markers 306;
+     18 flops restitched; detailed route 23.2 min, whole stage 30.9 min
+
+The held route converged slowly (5,076 markers after iteration 0, 289 after
+iteration 16, 306 at its end) and left the layout far from sign-off.
+``signoff`` on ``mob_eco``, from its log:
+
+.. code-block:: text
+
+   PASS  equiv, frozen (6 of 6; clock_tree: frozen.except allows 18 changes), bench (11 of 11), coverage, rtl
+   FAIL  lvs: 75 shorts; gds/wires: 7 wires, vias or pins of the database are missing from the GDS (M2)
+   FAIL  electrical: slew at SS on 609 pins, worst eco_byte_cell_113/C2 1.839 ns; capacitance on 18 pins,
+         worst snoop_mask[2] of bank 1, 77.5 fF (at most 46.08)
+   FAIL  slack: setup -1864.5 ps at SS, snoop_mask[2] of bank 1 to fault_slot[1] of bank 1 (1,034 endpoints);
+         hold -186.5 ps at FF, st_mask_q[7] to snoop_mask[7] of bank 1 (156 endpoints);
+         pulse width -264.2 ps at SS on the clock pin of snoop_mask[7] of bank 1 (11 pins)
+
+Reading: the new flops' outputs (the snoop masks) each drive the byte term of
+every compare of their bank, about 77 fF on one ``QN`` with no buffer, and
+their clock leaves were routed again by the held route; the setup, slew and
+pulse-width misses sit on those nets and pins. The patch has no buffering of
+the mask nets, and the held route gives its 427 nets only what the base's
+wires leave, so the layout has shorts. Not traced: which wires the GDS lost
+and why, and the clock leaves' routed arrival.

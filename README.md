@@ -107,16 +107,23 @@ floorplan (`make check-floorplan`).
 
 The ECO revision is `mob` with the byte-precise alias check behind `CTRL` bit
 0. It has the same locked limits; only what it changes or adds is listed
-here. Its layout has not been routed, so it has no routed or sign-off figure
-yet.
+here. Its first routed layout (`route-17`, on the base's final database) is
+far from sign-off: `signoff` ended SIGNOFF FAIL (23 passed; routing, drc,
+lvs, slack, clocks and electrical failed). Most of its routing and DRC
+markers come from a flow fault since mended: the stage wrote its database
+after `extract_parasitics`, which drops the wires' patches. The layout has
+not been built again with the mend.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Function of the patched RTL, coverage, mutants | the base's bench and bars, and the byte-check cases | seven runs pass, `bytecheck` included; 100% of lines, 99.5% of branches; mutants 30 of 30 and 20 of 20 | `make eco-function`, CI of each commit |
-| Cells added or moved by the patch (goal of its own) | at most 300 | 173 added (one a hold cell), 3 removed, 0 moved, on the placed patch | `frozen` of `signoff`, `eco-5` |
-| Patched netlist equal to the patched RTL | proved | `equiv` passes on the placed patch | `signoff` equiv, `eco-5` |
-| Setup slack from the way SRAMs into the fold flops | at least 100 ps kept | 385.4 ps routed base, 399.4 ps at SS on the placed patch (placement estimates) | ECO stage, `eco-5` on `route-11` |
-| Routing, DRC, LVS, timing, IR, sign-off | as for `mob` | not built: the patch has not been routed | |
+| Function of the patched RTL, coverage, mutants | the base's bench and bars, and the byte-check cases | seven runs pass, `bytecheck` included; 100% of lines, 99.5% of branches; mutants 30 of 30 and 20 of 20; `signoff` bench 11 of 11 on the final database | `make eco-function`, CI of each commit; `signoff` bench, `route-17` |
+| Cells added or moved by the patch (goal of its own) | at most 300 | 173 added, 3 removed, 0 moved, 0 resized | `signoff` frozen, `route-17` |
+| Patched netlist equal to the patched RTL | proved | `equiv` and `rtl` pass on the final database | `signoff` equiv and rtl, `route-17` |
+| Setup slack from the way SRAMs into the fold flops | at least 100 ps kept | −747.7 ps at SS on the routed patch (385.4 ps on the routed base; 399.4 ps on placement estimates in `eco-5`) | ECO stage, `route-17` |
+| Setup and hold | met at sign-off | setup −1,864.5 ps at SS (1,034 endpoints), worst from bank 1's new snoop mask flops into its fault slots; hold −186.5 ps at FF (156 endpoints); pulse width −264.2 ps on the new flops' clock pins | `signoff` slack, `route-17` |
+| Routing, DRC, LVS | as for `mob` | 306 markers after the held route; DRC and routing thousands of corner-spacing and V1 enclosure markers (no patch on any wire); LVS 75 shorts, 7 database wires missing from the GDS | `signoff` routing, drc and lvs, `route-17` |
+| Clocks | as for `mob` | port-register skew 69.7 ps at SS; clock-pin slew 856 ps at TT on 18 pins, the new flops | `signoff` clocks, `route-17` |
+| IR drop, power | as for `mob` | pass | `signoff` ir and power, `route-17` |
 
 ## Closed and open
 
@@ -177,32 +184,24 @@ Open:
   and the M8 and M9 mesh. The global router already takes them off M7's
   capacity, and M7 carries 1% of the markers (`runs/markers-1.rst`), so they
   were left as they are.
-- The ECO revision `mob_eco` has its function and a first layout stage,
-  but no routed database. Its RTL change (`CTRL` bit 0 as the byte-check
-  enable, `eco/rtl.patch`) and its bench and reference-model patch
+- The ECO revision `mob_eco` has its function, its patch and a first routed
+  layout, which fails sign-off. Its RTL change (`CTRL` bit 0 as the
+  byte-check enable, `eco/rtl.patch`) and its bench and reference-model patch
   (`eco/tb.patch`) apply to a copy by `make eco-src`, and `make eco-function`
-  passes in CI: seven runs including `bytecheck`, 100% of lines, 99.5% of
-  branches, mutants 30 of 30 and 20 of 20. `make eco-synth` synthesizes the
-  patched RTL. `scripts/eco_compares.py` then finds the 24 way and queue
-  entry hits in the base layout's netlist, gates each with the byte term, and
-  copies only the cones of the 18 new flops and `response_rdata[0]` by
-  `scripts/eco_cones.py`. Every new or patched register input is proved equal
-  to the patched synthesis by ABC. `flow/mob_eco.tcl` applies the patch to
-  the routed base (`make eco-layout`, `make eco-views`, and `make eco-placed`
-  up to placement). On the `route-10` database the patch adds 172 cells and
-  removes 3 (`eco-3`), and with the hold of the new flops mended by 20
-  `HB4xp67` cells 192 added and none moved, inside the goal of at most 300
-  added or moved; `equiv` and `frozen` pass on the placed database
-  (`eco-4`). The cone copy of the whole fold had added 925 cells (`eco-1`,
-  `eco-2`). On the `route-11` database, with the new flops placed by the
-  compares that they feed rather than by their ports, the patch adds 173
-  cells (one of them a hold cell) and moves none, the fold's setup slack on
-  placement estimates is 399.4 ps at SS, and `equiv` and `frozen` pass
-  (`eco-5`). Detailed routing of the patch has not been run to its end, so no
-  ECO GDS, routed timing or sign-off exists. `make signoff` builds and
-  signs off the revision after the base, but no run has got that far, and
-  `signoff/pending` has no rows for `mob_eco` yet (`runs/eco-1.rst` to
-  `runs/eco-5.rst`).
+  passes in CI. `scripts/eco_compares.py` gates each of the 24 way and queue
+  entry hits with the byte term and `scripts/eco_cones.py` copies the cones
+  of the 18 new flops; `flow/mob_eco.tcl` applies the patch to the routed
+  base, and its held detailed route (`flow/eco_route.tcl`) routes the 427
+  changed nets with every other net as it was. In `route-17` the patch added
+  173 cells and moved none, `equiv`, `rtl` and `frozen` pass, but the held
+  route left 306 markers and LVS 75 shorts, the database lost its patches
+  (mended since: it is now written before extraction), and the new snoop
+  mask flops each drive the byte term of every compare of their bank with no
+  buffer (77 fF), so setup misses by 1.86 ns and their clock pins have 856 ps
+  of slew. Next: buffer the mask nets in the patch, route their clock leaves
+  as the base's tree, and build the layout again (`runs/route-17.rst`).
+  `signoff/pending` has no rows for `mob_eco`: its misses have had one routed
+  attempt, not three, so they stand as failures.
 - Known weaknesses of the checks:
   - The workload run commits a region even when one of its loads replayed.
     The data is still checked.
