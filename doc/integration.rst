@@ -197,9 +197,10 @@ snoop masks, the ``CTRL`` bit and the captured write data bit) hang on
 existing clock leaves and join existing scan chains behind a flop of their
 clock gate, so each chain grows by the flops placed into it. Pins, macros,
 the power grid and the clock tree are those of ``mob``, and the ``frozen``
-check of ``signoff`` holds them to it. On the placed patch of run ``eco-5``
-the revision adds 173 cells and moves none. Its routed layout, views and
-sign-off are not built yet.
+check of ``signoff`` holds them to it. In run ``route-17`` the revision adds
+173 cells and moves none, and its views were written, but its first routed
+layout fails sign-off (shorts, the new snoop mask nets unbuffered, their flops'
+clock pins slow; see the README), so its views serve no integration yet.
 
 Power
 -----
@@ -280,6 +281,6 @@ that fails, with its best figure and cause, as they stood at the last
 completed sign-off run (``route-17``): setup at SS (-117.7 ps), hold (-62.0 ps
 at FF), slew and one capacitance pin, the router's markers at the SRAM column
 joints and in one spot of bank 0's channel, whose two shorts LVS reports, the
-port-register skew (69.9 ps against 62.5 ps) and one clock pin's slew at TT. ``mob_eco`` has been placed
-and patched but not routed to a final database, so it has no views yet.
+port-register skew (69.9 ps against 62.5 ps) and one clock pin's slew at TT. ``mob_eco``'s first routed layout
+(``route-17``) fails sign-off on routing, DRC, LVS, timing, clocks and slew.
 Integrate against these views only for floorplanning and early timing.

@@ -39,7 +39,9 @@ checks pass (DRC, IR drop, power, equivalence, gate-level simulation, the
 bench, coverage and mutants among them), LVS fails on two shorts, and
 routing, slack, clocks and electrical are open as listed in
 `signoff/pending`. The figures below and in `runs/signoff.csv` come from
-`route-17` unless a row names another run.
+`route-17` unless a row names another run. The same run built and signed off
+the ECO revision `mob_eco` for the first time (SIGNOFF FAIL, below). No
+commit is release 1.0: neither revision is signed off.
 
 Against `route-11`, the sign-off before, setup at SS improved from −324.4 to
 −117.7 ps and the hold misses at FF fell from 739 to 137 endpoints (worst
