@@ -197,3 +197,8 @@ pulse-width misses sit on those nets and pins. The patch has no buffering of
 the mask nets, and the held route gives its 427 nets only what the base's
 wires leave, so the layout has shorts. Not traced: which wires the GDS lost
 and why, and the clock leaves' routed arrival.
+
+The project's own checks on the ECO revision's final database passed:
+``scan-shift`` (9 chains, 7,453 flops: the 18 new flops restitched into their
+chains), ``vt-share`` (SLVT 4,733 of 55,070 cells, 8.6%), ``xcheck`` and
+``no-path``. ``make signoff`` took 109 minutes from the ECO stage to this end.

@@ -126,6 +126,7 @@ not been built again with the mend.
 | Routing, DRC, LVS | as for `mob` | 306 markers after the held route; DRC and routing thousands of corner-spacing and V1 enclosure markers (no patch on any wire); LVS 75 shorts, 7 database wires missing from the GDS | `signoff` routing, drc and lvs, `route-17` |
 | Clocks | as for `mob` | port-register skew 69.7 ps at SS; clock-pin slew 856 ps at TT on 18 pins, the new flops | `signoff` clocks, `route-17` |
 | IR drop, power | as for `mob` | pass | `signoff` ir and power, `route-17` |
+| Scan shift, four-state reset, no-path, SLVT share | as for `mob` | 9 chains, 7,453 flops (the 18 new flops restitched); all 13 control outputs known; none of 2 pairs has a path; SLVT 8.6% | `make scan-shift`, `xcheck`, `no-path`, `vt-share`, `route-17` |
 
 ## Closed and open
 
