@@ -3,7 +3,7 @@ eco-7
 
 Detailed routing of an ECO with the untouched nets held (``flow/eco_route.tcl``).
 Trials on the final database of ``route-17`` (commit 16ca786), in OpenROAD
-sessions of their own at 14 threads, and the attempts of the base's ECO stage
+runs of their own at 14 threads, and the attempts of the base's ECO stage
 that led to the stage's present form.
 
 Why
