@@ -84,11 +84,12 @@ set_output_delay {*}$apb_outside -max 625 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 
 # Hold the scan enable low in sign-off
-# scan_en is 0 throughout functional operation and changes only in shift, whose constraints time its transition
-# into every scan flop and clock gate. Left free here it was timed as an 800 MHz input of clk into the pclk
-# registers. The flow reads this file with scan_en free, since repair leaves a constant net unbuffered: with the
-# case analysis in the flow too, 116 clock-gate test enables were left at up to 693 ps of slew (global route of
-# grt-2). The sign-off run sets SIGNOFF_MODE.
+# scan_en is 0 throughout functional operation and switches only in scan test. The shift constraints leave it free,
+# so its transition into every scan flop's SE pin and every clock gate's test enable is timed there, with the 4 ns
+# budget of every shift port. Left free here it would be timed as an 800 MHz input of clk into the pclk registers.
+# The flow reads this file with scan_en free, so repair buffers the scan_en tree against its 560 ps budget: with
+# the case analysis in the flow too, repair leaves the constant net unbuffered, and 116 clock-gate test enables
+# had up to 693 ps of slew (global route of grt-2). The sign-off run sets SIGNOFF_MODE.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }

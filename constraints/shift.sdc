@@ -6,10 +6,6 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 40 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 
-# Shift
-# Every scan flop takes its scan input and every clock gate passes its clock while scan_en is high.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -40,6 +36,7 @@ set_output_delay {*}$apb_outside -max 4000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # clk: every other port
+# scan_en is free here, so its transition into every SE and clock-gate TE pin is timed against this budget.
 set core_in [get_ports {ld0_* ld1_* st_* ret_* l1_wr_ready fill_in_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} -filter "direction == input"]
 set core_out [get_ports {ld0_ready ld1_ready st_ready fwd* alias_* l1_wr_valid l1_wr_addr* l1_wr_data* l1_wr_mask* fill_out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$outside -max 4000 $core_in

@@ -1,8 +1,6 @@
 # Flow checks of mob
 
 # Stop on timing checks that leave paths untimed
-# In shift, OpenSTA passes no edge through a clock gate whose test enable is held at 1, so the registers behind
-# every gate read as unclocked there. Shift is therefore only reported; signoff times those registers.
 proc mob_check_constraints {mode} {
   puts "Checking constraints of mode $mode"
   set failures 0
@@ -24,7 +22,7 @@ proc mob_check_constraints {mode} {
       }
     }
     puts [format "  %-28s %d" $name $count]
-    if {$count && $mode ne "shift"} {
+    if {$count} {
       incr failures
     }
   }
