@@ -14,13 +14,13 @@ Clocks and resets
 ``clk`` runs at 800 MHz and ``pclk`` at 100 MHz, asynchronous to ``clk``. The
 register crossing assumes that one ``pclk`` period holds at least four ``clk``
 periods, which lets an APB reset clear the handshake before the APB side can
-start again. Do not run ``pclk`` faster than a quarter of ``clk``. In scan shift
-both clocks run at 100 MHz.
+start again. Do not run ``pclk`` faster than a quarter of ``clk``. ``pclk`` may stop
+while no APB access is in progress. In scan shift both clocks run at 100 MHz.
 
 ``rst_n`` and ``presetn`` are active low and synchronous. Drive each from a
 register on its own clock, because the block has no asynchronous reset and
-registers each reset once at its edge. Either can be applied alone, for any
-number of cycles. A core reset discards every store in the buffer, committed
+registers each reset once at its edge. Either can be applied alone, for two or
+more cycles. A core reset discards every store in the buffer, committed
 ones not yet written to the L1 included. An APB reset leaves the core domain
 running.
 
@@ -60,31 +60,51 @@ Cost of a region boundary
 A store's fault reaches the port four cycles after the store, so the store port
 is idle for four cycles before every commit. The next region's stores can be
 accepted in the commit cycle itself. A region of S stores sent one per cycle
-therefore takes S + 4 cycles of the store port, while loads keep both load
-ports busy.
+therefore takes at least S + 4 cycles of the store port, while loads keep both
+load ports busy.
+
+The entries of the previous region limit larger regions. A committed store's
+line write comes four cycles after the commit at the earliest, and by the
+count rule of ``st_ready`` its entry counts until three cycles after the line
+write, so the previous region's entries are free only from c+7 on. The table
+gives back-to-back regions of stores to distinct doublewords with
+``SB_ENTRIES`` = 38 and the L1 always ready, worked cycle by cycle from the
+count rule, for one line for each store and for eight stores sharing each line.
+S + 4 cycles hold up to 30 stores a region with one line for each store, and up
+to 23 when eight stores share a line.
 
 .. list-table::
    :header-rows: 1
 
    * - Stores in the region
-     - Stores per cycle
+     - Stores per cycle, one line for each store
+     - Stores per cycle, eight stores a line
      - Operations per cycle
    * - 8
+     - 0.67
      - 0.67
      - 2.67
    * - 16
      - 0.80
+     - 0.80
      - 2.80
    * - 32
-     - 0.89
-     - 2.89
+     - 0.84
+     - 0.71
+     - 2.71 to 2.84
    * - 38
-     - 0.90
-     - 2.90
+     - 0.76
+     - 0.67
+     - 2.67 to 2.76
+
+With ``SB_ENTRIES`` = 32, regions of 32 stores reach 0.73 stores per cycle with
+one line for each store.
 
 A region holds at most ``SB_ENTRIES`` stores to distinct doublewords, fewer
 while committed stores of the previous region still wait for the L1. Stores to
-a doubleword already written by the region merge and take no entry.
+a doubleword already written by the region merge and take no entry. A region
+whose stores fill every entry takes no further store, even one that would
+merge, so end the region there.
 
 The L1
 ------

@@ -3,7 +3,8 @@ Ports and registers
 
 This document specifies what you see at the ports and registers of ``mob``,
 fully enough to verify the block from its boundary. A transfer on a valid/ready
-interface happens at a rising edge of ``clk`` where both signals are high.
+interface happens at a rising edge of ``clk`` where both signals are high. A
+request may be withdrawn or changed until it is accepted.
 Cycle n is the cycle at whose ending edge a transfer is accepted. A budget is
 the external delay at the port, measured from the mean clock arrival at the
 registers. N stands for 0 or 1, and byte i of a data bus is on bits 8i+7 to 8i.
@@ -172,7 +173,8 @@ Ports
      - out
      - ``clk``
      - out 500 ps
-     - line data, byte i is line offset i
+     - line data, byte i is line offset i. Bytes outside ``l1_wr_mask`` are
+       undefined
    * - ``l1_wr_mask``
      - 64
      - out
@@ -376,7 +378,7 @@ A set holds eight records, which take the ways in the order their loads were
 accepted, port 0 first within a cycle.
 
 ``alias_fault`` is a one-cycle pulse in n+4. ``alias_overflow`` is 1 with it
-when the set was full. ``alias_slot`` is the slot of the hitting record in the
+when a protected load of the region found the store's set full. ``alias_slot`` is the slot of the hitting record in the
 lowest way among those written to the way SRAMs, or, when none of them hits,
 of the oldest hitting record still in the insert queue. When only the overflow
 raised the fault, ``alias_slot`` is 0. Without a fault both are 0.
@@ -418,8 +420,12 @@ to the next region.
 * A commit must come five or more cycles after the region's last accepted
   store. With a smaller gap the store's fault can arrive in or after the
   commit cycle, and the alias result of a store accepted in c−1 is undefined.
+  A store with ``st_mask`` 0 does not count as the region's last store here.
 * Commit and rollback in one cycle is illegal. Rollback wins and the commit is
   ignored.
+
+Pulses may come in consecutive cycles. The spacing of commits in the
+integration notes serves the core's own bookkeeping.
 
 Drain to the L1
 ---------------
@@ -432,7 +438,10 @@ committed stores, and lines are offered in the order of their first store.
 while ``l1_wr_valid`` is high and ``l1_wr_ready`` is low. ``l1_wr_valid`` falls
 without a transfer only when a core reset begins, which withdraws the offered
 line. The drain moves one store per cycle, so a line write can be accepted in
-every cycle.
+every cycle. While ``l1_wr_ready`` is high the drain takes one committed store
+every cycle. When a line closes, and so whether a store of a later commit joins
+a line that is still open, and the cycle of each line write are free within
+these rules.
 
 The L1 must make a line write that it accepts in cycle w visible to loads that
 it accepts in w+3 or later. The stores of that line stay in the buffer for
@@ -487,7 +496,8 @@ ignores writes and gives no error.
      - ``OVERFLOW_COUNT``
      - read, write clears
      - 0
-     - protected loads that found their set full, up to two a cycle
+     - protected loads that found their set full, up to two a cycle,
+       including one whose set a commit or rollback in the next cycle clears
    * - 0x010
      - ``DRAIN_STALL_COUNT``
      - read, write clears
@@ -518,7 +528,8 @@ Core reset
 ~~~~~~~~~~
 
 Call E the first rising edge of ``clk`` that samples ``rst_n`` low and F the
-first one after it that samples ``rst_n`` high. The core domain is in reset in
+first one after it that samples ``rst_n`` high. F comes at least two cycles
+after E (``rst_n`` low for at least two cycles). The core domain is in reset in
 every cycle from the one after E up to the one that ends at F.
 
 * Every ready and ``l1_wr_valid`` are 0 in every reset cycle. No load, store or
@@ -543,10 +554,13 @@ every cycle from the one after E up to the one that ends at F.
 APB reset
 ~~~~~~~~~
 
-``presetn`` is registered on ``pclk``. While the APB slave is in reset,
-``pready``, ``pslverr`` and ``prdata`` are 0, and an access in progress is
-abandoned without ``pready``. If the ``clk`` side had already served it, it has
-taken effect. The core domain, the registers and the counters keep running. An
+Because ``presetn`` is registered, ``pready``, ``pslverr`` and ``prdata`` are 0
+from the second ``pclk`` cycle after the edge that samples ``presetn`` low
+through the first cycle after the edge that samples it high. In the first of
+those cycles an access that the ``clk`` side has answered can still complete
+with ``pready``. Any other access in progress is abandoned without ``pready``,
+and takes effect, if at all, by the fourth ``clk`` edge after the edge that
+samples ``presetn`` low. The core domain, the registers and the counters keep running. An
 access that starts in the first ``pclk`` cycle after ``presetn`` is sampled
 high is served normally.
 
@@ -575,9 +589,8 @@ states that their order is free.
      - Both get the same response. Protected, they take two ways, and their
        order is free.
    * - Two protected loads to one set in one cycle
-     - They take the next two ways. With one way left the first takes it and
-       the other overflows the set. Which load is first is free (port 0 in this
-       design), so a store that hits both may report either slot.
+     - They take the next two ways, port 0's load first. With one way left,
+       port 0's load takes it and port 1's overflows the set.
    * - Two protected loads to one way SRAM in one cycle (one bank, different
        sets, the same way number)
      - Port 0's record is written and port 1's waits in the insert queue. Stores
@@ -612,7 +625,8 @@ states that their order is free.
    * - Commit fewer than five cycles after the region's last store
      - Illegal for retire. The stores are committed, but a fault can arrive in
        or after the commit cycle, and the alias result of a store accepted in
-       the cycle before the commit is undefined.
+       the cycle before the commit is undefined. A store with ``st_mask`` 0
+       does not count as the region's last store here.
    * - Rollback in c with faults in flight
      - Stores accepted in c−3 to c−1 give no fault. The fault of the store
        accepted in c−4 is on the port in c, stays and is counted. A store
@@ -633,8 +647,7 @@ states that their order is free.
    * - APB access during a core reset
      - ``pslverr`` is 1 exactly when the access had no effect.
    * - APB reset in mid-access
-     - The access is abandoned, and it has taken effect only if the ``clk``
-       side had served it.
+     - As given under APB reset.
    * - APB access in the first cycle after an APB reset
      - Served normally.
    * - Counter clear and a counted event in one cycle
