@@ -6,7 +6,8 @@ from a clean clone of commit 145e557, placed beside the locked limits, so
 that ``lock`` compared them. It is the first full run with the flow of commit
 2542dd2 (clock gates cloned by the span of their registers, scan chains
 stitched gate by gate, slew and capacitance repaired to 20% under the limits,
-``scan_en`` held at 0 only in functional sign-off). The run took 83 minutes
+``scan_en`` held at 0 by case analysis in functional sign-off, and at 1 in
+shift). The run took 83 minutes
 and ended with ``signoff`` FAIL, only because the ``clocks`` check now
 passes while its pending row still stood. The row was removed afterwards and
 the other rows were given this run's figures.
@@ -47,7 +48,7 @@ iteration 0 with 39,859 markers in 19 minutes at 10 threads (peak 22.5 GB).
      - 594
    * - ``scan_en`` max delay
      - −12.1 ps
-     - met
+     - not timed (a constant in both modes)
    * - port-register skew at SS
      - 136.8 ps
      - 53.8 ps
