@@ -227,8 +227,7 @@ puts "ECO: swept $removed cells; the patch names [llength $removals], $absent of
 # Place new cells at the centre of the placed cells they connect to
 # Clock and scan enable nets are left out, since they reach across the block. The new flops go last, and a port
 # pulls one only when no placed cell connects to it: the snoop mask flops load from the st_mask ports, and placed by
-# those they sat at the north-west corner, 109 to 208 um from the compares that they feed and from the flops of their
-# clock gate, whose leaf and scan chain they join (eco-5).
+# those they sat at the north-west corner (eco-5). This places them only to pick their clock leaf below.
 proc mob_centre {inst {with_ports 1}} {
   set x 0
   set y 0
@@ -340,6 +339,8 @@ proc mob_scan_successor {flop} {
 }
 
 # Clock each new flop from the leaf of its nearest flop under the same clock, and put it behind that flop in its chain
+# The flop is then placed at that neighbour. Left at the centre of its loads it sat 63 to 135 um from its leaf, and
+# the leaf's routed branch to it gave 856 ps of clock slew and a pulse-width miss (route-17).
 set restitched 0
 foreach inst $registers {
   set name [$inst getName]
@@ -366,6 +367,7 @@ foreach inst $registers {
   }
   lassign $best distance flop leaf successor
   [$inst findITerm $pin] connect [$block findNet $leaf]
+  $inst setLocation {*}[$flop getLocation]
   [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
   set chain [$successor getNet]
   $successor disconnect
@@ -398,9 +400,37 @@ if {[dict size $hold_pins] <= $::env(MOB_ECO_HOLD_MAX_PINS)} {
     $::env(MOB_ECO_HOLD_MAX_PINS), so hold is mended only at the new flops"
 }
 
+# Buffer the nets at the new cells' pins, with every other net held
+# The snoop masks and the byte-check enable each reach every compare of a bank or of both, up to 77 fF on one flop
+# output with no buffer (route-17), while a repair of the whole block would put cells into the fill strips under
+# the held route. The new nets have no extracted parasitics, so the whole block is estimated from placement here.
+estimate_parasitics -placement
+set new_nets [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ni {CLK SE}} {
+      dict set new_nets [$net getName] 1
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "ECO: [dict size $new_nets] nets at new cells repaired alone, [expr {[llength [$block getInsts]] - $cells_before}]\
+  cells added"
+
 # Mend hold at the new flops and at the scan inputs behind them in any case
 # The new snoop mask flops load straight from the st_mask ports, which the base reaches only through hold buffers.
-# The new nets have no extracted parasitics, so the whole block is estimated from placement for this step.
 set new_endpoints {}
 foreach inst $registers {
   foreach pin_name {D SI} {
@@ -412,7 +442,6 @@ foreach inst $registers {
   }
 }
 if {[llength $new_endpoints]} {
-  estimate_parasitics -placement
   mob_mend_hold_rounds $::env(MOB_PORT_HOLD_CELL) $::env(MOB_HOLD_MEND_MARGIN) 3 {estimate_parasitics -placement} \
     [list -to $new_endpoints]
 }
