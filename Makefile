@@ -49,7 +49,8 @@ ci:
 
 # Full sign-off of both revisions: rebuild the base to its hand-off views, run every check of the sign-off command in
 # both modes, then the project's own checks on the final database; then the same for the ECO revision, whose layout
-# starts from the base's final database. Every step runs even after a failure, and the target fails at the end.
+# starts from the base's final database, and last the scan_en timing of both. Every step runs even after a failure,
+# and the target fails at the end.
 SIGNOFF_OUT ?= build/signoff/mob
 SIGNOFF_ECO_OUT ?= build/signoff/mob_eco
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run
@@ -73,6 +74,7 @@ signoff:
 	  $(SIGNOFF) run signoff/mob_eco.toml -j $(SIGNOFF_JOBS) -D run=$(FLOW_RUN) -D start=$(ROUTE_ECO_VARIANT) \
 	    --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_RECORD) || status=1; \
 	  $(call signoff_checks,$(ECO_FINAL_ODB)); \
+	  $(MAKE) --no-print-directory scan-en-timing || status=1; \
 	else \
 	  echo "signoff: the ECO revision's layout failed, so it is not signed off"; status=1; \
 	fi; \

@@ -101,7 +101,8 @@ The block has two modes. In ``func`` both clocks run at their functional rates.
 In ``shift`` every chain shifts on its own clock at 100 MHz while ``scan_en``
 is 1. The shift constraints leave ``scan_en`` free, so its transition into
 every scan flop and clock gate is timed there with the 4 ns budget of every
-shift port, and the functional constraints hold it at 0 in sign-off. Chains 0 to 7 are on ``clk`` and chain 8 is on ``pclk``, so no chain
+shift port, on the clock of each register, and the functional constraints hold
+it at 0 in sign-off. Chains 0 to 7 are on ``clk`` and chain 8 is on ``pclk``, so no chain
 mixes the clocks. Every clock gate is an ASAP7 ICG cell whose test enable is
 driven by ``scan_en``. The two explicit gates of the fill pipeline sit behind
 the wrapper ``mob_icg``, and synthesis adds a gate for every enable register of

@@ -185,3 +185,18 @@ eco-views: eco-layout
 	  cp $(ECO_LAYOUT_RESULTS)/6_final.gds $(ECO_VIEWS)/mob.gds,\
 	  $(ECO_VIEWS)/mob.gds,$(ECO_LAYOUT_LOGS)/7_views_*.log)
 	@ls -l $(ECO_VIEWS)
+
+# Timing of scan_en into every SE and clock-gate TE pin in shift, on the final database and views of each revision
+# A reading for the run records, which the sign-off's own slack check also covers. It fails when no path from
+# scan_en is timed, as with SCAN_EN_SDC=constraints/func.sdc and SIGNOFF_MODE=1.
+.PHONY: scan-en-timing
+SCAN_EN_SDC ?= constraints/shift.sdc
+scan-en-timing:
+	$(ROUTE_ORFS) FLOW_VARIANT=$(ROUTE_ECO_VARIANT) NUM_CORES=$(PROBE_NUM_CORES) run \
+	  RUN_SCRIPT=$(abspath flow/scan_en_timing.tcl) RUN_LOG_NAME_STEM=scan_en_timing MOB_VIEWS=$(ROUTE_VIEWS) \
+	  MOB_SCAN_EN_SDC=$(abspath $(SCAN_EN_SDC))
+	@grep "^scan-en:" $(ROUTE_ECO_LOGS)/scan_en_timing.log
+	$(ROUTE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(PROBE_NUM_CORES) run \
+	  RUN_SCRIPT=$(abspath flow/scan_en_timing.tcl) RUN_LOG_NAME_STEM=scan_en_timing MOB_VIEWS=$(ECO_VIEWS) \
+	  MOB_SCAN_EN_SDC=$(abspath $(SCAN_EN_SDC))
+	@grep "^scan-en:" $(ECO_LAYOUT_LOGS)/scan_en_timing.log
