@@ -183,7 +183,9 @@ The block has nine scan chains. In run ``place-9`` chains 0 to 7 hold the
 7,383 ``clk`` flops, 922 to 924 each, and chain 8 holds the 52 ``pclk`` flops,
 7,435 scan flops in all. No chain mixes the clocks. ``scan_en`` selects the
 scan input of every flop and drives the test enable of all 244 clock gates.
-Shift runs at 100 MHz on both clocks. The chains are stitched after global
+Shift runs at 100 MHz on both clocks, and ``scan_en`` has the 4 ns budget of
+every shift port on the clock of each register it reaches. The chains are
+stitched after global
 placement in rows from the south, with each synchronizer's second stage right
 behind its first and no chain ending on a crossing capture. In the RTL
 ``scan_out`` is tied low.

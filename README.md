@@ -89,7 +89,7 @@ floorplan (`make check-floorplan`).
 | Die area (locked goal) | at most 26,300 um² | 26,275 um² (204.88 x 128.25 um) | `make check-floorplan`, `place-10` |
 | Store-buffer entries | 32 to 44, nearest 48,000 cells | 38 (48,028 by the cost line) | `synth-32`, `synth-40` |
 | Cells (ceiling 96,000) | about 48,000 with clock tree and repair | 42,140 synthesized, 46,050 placed, 60,273 instances after the tree and the repairs at global route, 5,826 of them hold buffers | `place-10`, `route-7` |
-| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −117.7 ps at SS, 948 of 16,413 endpoints (38.7 ns in all; −54.7 ps in the global-route stage's last report), worst from bank 0's set predecode to a way SRAM's write data; `scan_en` max delay met; SRAM paths are estimates | `signoff` slack, `route-17` |
+| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −117.7 ps at SS, 948 of 16,413 endpoints (38.7 ns in all; −54.7 ps in the global-route stage's last report), worst from bank 0's set predecode to a way SRAM's write data; SRAM paths are estimates. `scan_en` into its 7,768 SE pins was not timed in `route-17`, whose constraints held it constant in both modes; the shift constraints time it from commit 0fc94d1, with no routed figure yet | `signoff` slack, `route-17` |
 | Hold at SS and FF, 10 ps uncertainty | met at sign-off | −29.3 ps at SS (20 endpoints), −45.9 ps at TT, −62.0 ps at FF (137 endpoints, 1.34 ns in all) in both modes, worst in the store buffer's release stage | `signoff` slack, `route-17` |
 | SLVT share | at most 25% of cells | 8.60% on the final database (4,724 of 54,900 cells) | `make vt-share`, `route-17` |
 | Core utilization | 52% at the start | 52.27% at the floorplan, 58.0% routed with the tree and repair cells | `make check-floorplan`, `place-10`; `signoff` placement, `route-11` |
@@ -205,6 +205,11 @@ Open:
   as the base's tree, and build the layout again (`runs/route-17.rst`).
   `signoff/pending` has no rows for `mob_eco`: its misses have had one routed
   attempt, not three, so they stand as failures.
+- The `scan_en` transition into the SE pins of the 7,435 scan flops and 333
+  clock gates is timed in shift from commit 0fc94d1, on the budget of each
+  register's clock. Before it both modes held `scan_en` constant, so no
+  sign-off run up to `route-17` timed it, and no routed database has been
+  timed with the new constraints yet.
 - Known weaknesses of the checks:
   - The workload run commits a region even when one of its loads replayed.
     The data is still checked.
@@ -257,6 +262,7 @@ it:
 | `make eco-synth`, `make eco-layout`, `make eco-views` | synthesis of the patched RTL, the gated-compare patch applied to the routed base and routed as variant `mob_eco`, and its hand-off views |
 | `make eco-placed` | the patch applied up to the placed database, then `signoff` `equiv` and `frozen` on it |
 | `make eco-cones-test` | the cone copy and the compare gating on small netlists, and the bad cases that they must refuse |
+| `make scan-en-timing` | setup and hold from `scan_en` into every SE pin in shift on both revisions' final databases, a reading for the run records |
 | `make marker-map` | the detailed-route markers of a run binned against cell, pin and wire density, with a picture |
 | `make model` | the two Murphi models (outside CI) |
 
