@@ -185,9 +185,9 @@ The block has nine scan chains. In run ``place-9`` chains 0 to 7 hold the
 scan input of every flop and drives the test enable of all 244 clock gates.
 Shift runs at 100 MHz on both clocks, and ``scan_en`` has the 4 ns budget of
 every shift port on the clock of each register it reaches. The chains are
-stitched after global
-placement in rows from the south, with each synchronizer's second stage right
-behind its first and no chain ending on a crossing capture. In the RTL
+stitched after global placement in rows from the south, with each
+synchronizer's second stage right behind its first and no chain ending on a
+crossing capture. In the RTL
 ``scan_out`` is tied low.
 
 APB
