@@ -139,7 +139,7 @@ eco-cones-test:
 # Apply the patch to the routed base, route it, and write the variant's final views
 # The scripted stage reports the figures of the change on lines that begin with "ECO".
 eco-layout: eco-patch
-	@$(call route_settings,mob_eco,$(ROUTE_ECO_VARS))
+	@$(call route_settings,mob_eco,$(ROUTE_ECO_VARS) MOB_ECO_RELEASE_HALO)
 	$(call flow_stage,mob_eco,$(FLOW_STAMPS)/eco_patch $(FLOW_STAMPS)/mob_eco.settings $(ECO_LAYOUT_SCRIPTS) \
 	    $(ECO_BASE_ODB_DIR)/6_final.odb,\
 	  $(ROUTE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/mob_eco.tcl) \
