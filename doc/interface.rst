@@ -274,7 +274,7 @@ Ports
    * - ``scan_en``
      - 1
      - in
-     - ``clk``
+     - ``clk``, both clocks in shift
      - in 560 ps, 4 ns in shift
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
