@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MOB_FLOW)/plan.tcl
 source $::env(MOB_FLOW)/cts_hold.tcl
 source $::env(MOB_FLOW)/eco_route.tcl
+source $::env(MOB_FLOW)/eco_release.tcl
 
 # Load the routed database with its extracted parasitics at each corner
 set source $::env(MOB_ECO_SOURCE)
@@ -116,6 +117,14 @@ foreach inst $locked {
 # Take the wires off every net whose pins changed or moved
 set after [mob_snapshot]
 set touched [mob_touched_nets $before $after]
+
+# Release the routed nets that pass over new, resized or moved cells
+# Held, their wires over the hold cells in the fill strips shorted the held route (eco-7). The released nets keep
+# their guides, since the incremental global route takes only the nets whose pins changed.
+if {$::env(MOB_ECO_RELEASE_HALO) ne ""} {
+  lassign [mob_release_over_changed $before $after $touched $::env(MOB_ECO_RELEASE_HALO)] touched released cells
+  puts "ECO: $released routed nets over $cells new or changed cells released"
+}
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MOB_FLOW)/plan.tcl
 source $::env(MOB_FLOW)/cts_hold.tcl
 source $::env(MOB_FLOW)/eco_route.tcl
+source $::env(MOB_FLOW)/eco_release.tcl
 
 # Load the routed base database with its extracted parasitics at each corner
 set source $::env(MOB_ECO_BASE)
@@ -488,86 +489,12 @@ dict for {name state} $before {
 }
 set touched [mob_touched_nets $before $after]
 
-# Routed signal nets with an M1 or M2 shape, or a via on either, within a halo of any of the boxes (database units)
-proc mob_nets_over_boxes {boxes halo} {
-  set block [ord::get_db_block]
-  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-  set grid [dict create]
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    set grown [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
-    for {set bx [expr {[lindex $grown 0] / $bin}]} {$bx <= [lindex $grown 2] / $bin} {incr bx} {
-      for {set by [expr {[lindex $grown 1] / $bin}]} {$by <= [lindex $grown 3] / $bin} {incr by} {
-        dict lappend grid $bx,$by $grown
-      }
-    }
-  }
-  set nets [dict create]
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    $iterator begin [$net getWire]
-    set hit 0
-    while {!$hit && [$iterator getNextPath $path]} {
-      while {!$hit && [$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-        }
-        if {$layer ni {M1 M2}} continue
-        set box [$shape getBox]
-        set sx1 [$box xMin]
-        set sy1 [$box yMin]
-        set sx2 [$box xMax]
-        set sy2 [$box yMax]
-        for {set bx [expr {$sx1 / $bin}]} {!$hit && $bx <= $sx2 / $bin} {incr bx} {
-          for {set by [expr {$sy1 / $bin}]} {!$hit && $by <= $sy2 / $bin} {incr by} {
-            if {![dict exists $grid $bx,$by]} continue
-            foreach grown [dict get $grid $bx,$by] {
-              lassign $grown x1 y1 x2 y2
-              if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
-                set hit 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    if {$hit} {
-      dict set nets [$net getName] 1
-    }
-  }
-  return $nets
-}
-
 # Release the routed nets that pass over new, resized or moved cells
 # Held, their M1 and M2 wires left the new cells' pins little access, and the held route shorted to them (route-17:
 # 306 markers, 75 shorts in LVS). Their wires come off with those of the touched nets, so both routes take them again.
 if {$::env(MOB_ECO_RELEASE_HALO) ne ""} {
-  set boxes {}
-  dict for {name state} $after {
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [lrange $state 0 1]} continue
-    set box [[$block findInst $name] getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set halo [expr {round($::env(MOB_ECO_RELEASE_HALO) * [$block getDbUnitsPerMicron])}]
-  set released 0
-  foreach name [dict keys [mob_nets_over_boxes $boxes $halo]] {
-    if {![dict exists $touched $name]} {
-      dict set touched $name 1
-      incr released
-    }
-  }
-  puts "ECO: $released routed nets over [llength $boxes] new or changed cells released"
+  lassign [mob_release_over_changed $before $after $touched $::env(MOB_ECO_RELEASE_HALO)] touched released cells
+  puts "ECO: $released routed nets over $cells new or changed cells released"
 }
 set rerouted 0
 set empty {}

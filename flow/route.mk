@@ -112,8 +112,8 @@ export MOB_ECO_HOLD_MAX_PINS = 0
 export MOB_ECO_ELECTRICAL_MAX_PINS = 0
 # Rounds of the ECO's held detailed route (flow/eco_route.tcl); see above for why a second round is not run.
 export MOB_ECO_ROUTE_ROUNDS = 1
-# The ECO revision's stage also reroutes every signal net with an M1 or M2 shape within this halo (um) of a new or
-# changed cell, since held wires over new cells blocked their pins in route-17. On a small routed block a halo of
+# The ECO stages also reroute every signal net with an M1 or M2 shape within this halo (um) of a new or changed
+# cell, since held wires over new cells blocked their pins (route-17, eco-7). On a small routed block a halo of
 # 0.1 um took 5.7 nets a cell and 0 took 3.4, the cell's own nets included. Empty turns it off.
 export MOB_ECO_RELEASE_HALO = 0
 # The ECO stage runs a full global route after its edits. It routes only the nets that have no wires, so on

@@ -53,7 +53,7 @@ ECO_LIBERTY = $(wildcard $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(1)_SS_nldm_*.l
 ECO_TOOL_LIBS = --lef $(ECO_LEFS) --liberty $(filter-out %SEQ%,$(call ECO_LIBERTY,LVT) $(call ECO_LIBERTY,SLVT))
 ECO_CONES = python3 scripts/eco_cones.py $(ECO_TOOL_LIBS)
 ECO_COMPARES = python3 scripts/eco_compares.py $(ECO_TOOL_LIBS)
-ECO_LAYOUT_SCRIPTS = flow/mob_eco.tcl flow/mob_eco_tail.tcl flow/mob_eco_report.tcl flow/eco_route.tcl flow/cts_hold.tcl flow/plan.tcl constraints/func.sdc
+ECO_LAYOUT_SCRIPTS = flow/mob_eco.tcl flow/mob_eco_tail.tcl flow/mob_eco_report.tcl flow/eco_route.tcl flow/eco_release.tcl flow/cts_hold.tcl flow/plan.tcl constraints/func.sdc
 
 # Probe synthesis: the base RTL with the compare hits kept as nets, so that they can be found in the base layout
 ECO_PROBE_RUN := probe
@@ -139,7 +139,7 @@ eco-cones-test:
 # Apply the patch to the routed base, route it, and write the variant's final views
 # The scripted stage reports the figures of the change on lines that begin with "ECO".
 eco-layout: eco-patch
-	@$(call route_settings,mob_eco,$(ROUTE_ECO_VARS) MOB_ECO_RELEASE_HALO)
+	@$(call route_settings,mob_eco,$(ROUTE_ECO_VARS))
 	$(call flow_stage,mob_eco,$(FLOW_STAMPS)/eco_patch $(FLOW_STAMPS)/mob_eco.settings $(ECO_LAYOUT_SCRIPTS) \
 	    $(ECO_BASE_ODB_DIR)/6_final.odb,\
 	  $(ROUTE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/mob_eco.tcl) \

@@ -43,7 +43,7 @@ ROUTE_FINAL_VARS = $(ROUTE_COMMON_VARS) PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_T
   PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 ROUTE_ECO_VARS = $(ROUTE_COMMON_VARS) HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FILL_CELLS MOB_HOLD_CELL MOB_HOLD_MEND_MARGIN MOB_PORT_HOLD_CELL \
   DETAILED_ROUTE_END_ITERATION MOB_ECO_SETUP_REPAIR MOB_ECO_HOLD_MAX_PINS \
-  MOB_ECO_ELECTRICAL_MAX_PINS MOB_LAYER_ADJUSTMENTS MOB_ECO_GLOBAL_ROUTE GLOBAL_ROUTE_ARGS
+  MOB_ECO_ELECTRICAL_MAX_PINS MOB_LAYER_ADJUSTMENTS MOB_ECO_GLOBAL_ROUTE GLOBAL_ROUTE_ARGS MOB_ECO_RELEASE_HALO
 
 # Write a stage's resolved settings to a file that its hash then covers
 # Paths inside the checkout are written relative to it, so that a stage's stamp does not depend on where the checkout
@@ -56,7 +56,7 @@ ROUTE_CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow
 ROUTE_GRT_SCRIPTS = flow/grt_pre.tcl flow/grt_post.tcl flow/cts_hold.tcl flow/plan.tcl
 ROUTE_DRT_SCRIPTS = flow/route_post.tcl
 ROUTE_FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
-ROUTE_ECO_SCRIPTS = flow/eco.tcl flow/eco_tail.tcl flow/eco_route.tcl flow/cts_hold.tcl flow/plan.tcl constraints/func.sdc
+ROUTE_ECO_SCRIPTS = flow/eco.tcl flow/eco_tail.tcl flow/eco_route.tcl flow/eco_release.tcl flow/cts_hold.tcl flow/plan.tcl constraints/func.sdc
 ROUTE_VIEWS_SCRIPTS = flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: route-import dplace cts grt route final eco views
