@@ -513,6 +513,16 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 16 markers after iteration 21; DRC passes, LVS 2 shorts
      - 7,985.9
      - 54,900
+   * - ``route-18``
+     - 4cf1fdb, clean clone; the ECO revision's stage at f019660, sign-off at 691da9a
+     - base views, the ECO revision and ``signoff`` of both; WNS, TNS and hold from ``signoff`` (SIGNOFF OPEN)
+     - −183.3
+     - −53,870
+     - −63.6
+     - none
+     - 29 markers after iteration 21; DRC passes, LVS 5 shorts
+     - 8,003.9
+     - 54,964
    * - ``eco-7``
      - 01508de to c217772, on ``route-17``'s final database
      - held detailed route of ECO changes: trials with 300 nets, and the base's ECO stage (240 nets, 369 cells)
@@ -594,7 +604,11 @@ its figures replace those of ``route-11`` in ``runs/signoff.csv`` and
 ``signoff/pending``; it then built the ECO revision's first routed layout and
 signed it off (SIGNOFF FAIL; its figures are the ``mob_eco`` rows of
 ``runs/signoff.csv``). ``eco-7`` routes an ECO with the untouched nets held
-(``runs/eco-7.rst``). ``grt-8`` tries a later SRAM clock
+(``runs/eco-7.rst``). ``route-18`` is a clean clone of commit 4cf1fdb built
+to the base's views, with the ECO revision's stage from f019660 and the
+sign-off of both revisions and the ``scan_en`` timing from 691da9a; its
+figures replace those of ``route-17`` in ``runs/signoff.csv`` and
+``signoff/pending`` (``runs/route-18.rst``). ``grt-8`` tries a later SRAM clock
 and a slew repair after the setup pass on its placement
 (``runs/grt-8.rst``).
 ``markers-1`` is no run of the flow: it maps the detailed-route markers of

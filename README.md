@@ -10,9 +10,9 @@ two-line write combiner to the L1 as 512-bit line writes, and the front end's
 level in ASAP7 at 800 MHz with 19 SRAM macros (16 `fakeram7_128x64` way
 memories and 3 `fakeregfile_64x64` store-data copies).
 
-![Routed layout of mob, run route-17](runs/route-17-layout.png)
+![Routed layout of mob, run route-18](runs/route-18-layout.png)
 
-*Routed database of run `route-17` (commit 16ca786), drawn by `flow/final_image.tcl` (the
+*Routed database of run `route-18` (commit 4cf1fdb), drawn by `flow/final_image.tcl` (the
 script of `make layout-image`) without the signal wires: 16 way SRAMs in four
 columns at the centre and the three store-data copies west and east (outlines),
 store-buffer entries (green) beside the west copies, set state (yellow) at the
@@ -28,29 +28,38 @@ collision rules in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` is `route-17`: a
-clean clone of commit 16ca786 built `mob` from an empty build folder to the
-GDS (detailed routing to iteration 21, 3 h 28 min at 14 threads), and the same
-clone and build were carried on at commit c217772, whose changes touch only
-the ECO stages, so the stages before them were up to date by content. The
-ECO stage, the hand-off views, `signoff` in full and the project's own checks
-then ran on the final database. `signoff` ended SIGNOFF FAIL for `mob`: 23
-checks pass (DRC, IR drop, power, equivalence, gate-level simulation, the
-bench, coverage and mutants among them), LVS fails on two shorts, and
-routing, slack, clocks and electrical are open as listed in
-`signoff/pending`. The figures below and in `runs/signoff.csv` come from
-`route-17` unless a row names another run. The same run built and signed off
-the ECO revision `mob_eco` for the first time (SIGNOFF FAIL, below). No
-commit is release 1.0: neither revision is signed off.
+The design is **not signed off**. The last sign-off is `route-18`: a clean
+clone of commit 4cf1fdb built `mob` from an empty build folder to its
+hand-off views (detailed routing to iteration 21, 3 h 15 min at 14 threads),
+the ECO revision's stage ran with the scripts of commit f019660, and
+`signoff` in full, the project's own checks and the `scan_en` timing ran from
+commit 691da9a on the same build. The stages that these commits change are
+only the ECO stages and the constraint check, so the layout is that of
+691da9a. `signoff` ended SIGNOFF OPEN for `mob`: 23 checks pass (DRC, IR
+drop, power, equivalence, gate-level simulation, the bench, coverage and
+mutants among them), and routing, LVS, slack, clocks and electrical are open
+as listed in `signoff/pending`. The figures below and in `runs/signoff.csv`
+come from `route-18` unless a row names another run. No commit is release
+1.0: neither revision is signed off.
 
-Against `route-11`, the sign-off before, setup at SS improved from −324.4 to
-−117.7 ps and the hold misses at FF fell from 739 to 137 endpoints (worst
-−62.0 ps), from the flow's clock nets on M5 to M7, the port paths' hold
-margin and the setup pass at global route. The router left 16 markers: 12 at
-the joints of the flush SRAM columns, which no routing can mend, and four in
-one spot of bank 0's channel, two of them shorts, which LVS reports.
+The same flow gave a different repair at global route than in `route-17`
+(the same first route, then −57.6 against −54.7 ps after the setup pass), and
+the routed result is worse in setup (−183.3 against −117.7 ps at SS), hold
+(−63.6 against −62.0 ps at FF, 169 against 137 endpoints) and routing (29
+against 16 markers, 5 shorts against 2), and better in slew (93 against 200
+pins at SS). The cause of the difference was not traced. The router's
+markers are 12 at the joints of the flush SRAM columns, which no routing can
+mend, 13 in one spot of bank 0's channel where `route-16` and `route-17` had
+theirs, 3 at the north-east corner and one short to VDD; LVS reports the 5
+shorts among them.
 
-The ECO stage on the routed database changes nothing in `route-17`. With
+`scan_en` is timed in shift from commit 0fc94d1, on a 4 ns budget from the
+mean arrival of each register's clock. In `route-18` it meets setup into all
+7,768 SE pins (7,435 scan flops, 333 clock gates) with 5.3 ns to spare and
+hold into all but one: `entry_valid[4]` of the store buffer misses by 13.2 ps
+at FF, since its clock arrives 100 ps after the mean (`runs/route-18.rst`).
+
+The ECO stage on the routed database changes nothing (`route-17`, `route-18`). With
 repair bounds of 300 pins it had repaired 228 hold and 85 slew pins (369
 cells, hold at FF to −13.8 ps on its estimate), but those cells sit in the
 fill strips, and their detailed route left markers: first the router went
@@ -81,29 +90,29 @@ floorplan (`make check-floorplan`).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained rate, `ops_per_cycle` | at least 2.99 | 3.000 | `signoff` bench, `route-17` |
-| Load address to forwarded bytes | at most 5 cycles | 4 | `signoff` bench, `route-17` |
-| Store to alias fault | at most 4 cycles | 4 | `signoff` bench, `route-17` |
-| Line and branch coverage, all runs | 90% each | 100% of lines, 99.5% of branches (190 of 191) | `signoff` coverage, `route-17` |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff` mutants, `route-17` |
+| Sustained rate, `ops_per_cycle` | at least 2.99 | 3.000 | `signoff` bench, `route-18` |
+| Load address to forwarded bytes | at most 5 cycles | 4 | `signoff` bench, `route-18` |
+| Store to alias fault | at most 4 cycles | 4 | `signoff` bench, `route-18` |
+| Line and branch coverage, all runs | 90% each | 100% of lines, 99.5% of branches (190 of 191) | `signoff` coverage, `route-18` |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff` mutants, `route-18` |
 | Die area (locked goal) | at most 26,300 um² | 26,275 um² (204.88 x 128.25 um) | `make check-floorplan`, `place-10` |
 | Store-buffer entries | 32 to 44, nearest 48,000 cells | 38 (48,028 by the cost line) | `synth-32`, `synth-40` |
 | Cells (ceiling 96,000) | about 48,000 with clock tree and repair | 42,140 synthesized, 46,050 placed, 60,273 instances after the tree and the repairs at global route, 5,826 of them hold buffers | `place-10`, `route-7` |
-| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −117.7 ps at SS, 948 of 16,413 endpoints (38.7 ns in all; −54.7 ps in the global-route stage's last report), worst from bank 0's set predecode to a way SRAM's write data; SRAM paths are estimates. `scan_en` into its 7,768 SE pins was not timed in `route-17`, whose constraints held it constant in both modes; the shift constraints time it from commit 0fc94d1, with no routed figure yet | `signoff` slack, `route-17` |
-| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −29.3 ps at SS (20 endpoints), −45.9 ps at TT, −62.0 ps at FF (137 endpoints, 1.34 ns in all) in both modes, worst in the store buffer's release stage | `signoff` slack, `route-17` |
-| SLVT share | at most 25% of cells | 8.60% on the final database (4,724 of 54,900 cells) | `make vt-share`, `route-17` |
+| Setup at SS with 5% OCV, 40 ps uncertainty | met at sign-off | −183.3 ps at SS, 752 of 16,413 endpoints (53.9 ns in all; −57.6 ps after the global-route stage's setup pass), worst from bank 0's `fill_count` to a clock-gate enable; `ld1_ready` misses its output budget by 19.5 ps; SRAM paths are estimates. In shift `scan_en` meets setup into all 7,768 SE pins (worst +5,311.9 ps at SS) | `signoff` slack, `make scan-en-timing`, `route-18` |
+| Hold at SS and FF, 10 ps uncertainty | met at sign-off | −37.3 ps at SS (22 endpoints), −53.9 ps at TT, −63.6 ps at FF (169 endpoints in func, 1.79 ns in all; 170 in shift), worst in the store buffer's release stage; `scan_en` meets hold into 7,767 of its 7,768 SE pins, `entry_valid[4]` of the store buffer misses by 1.4 ps at SS and 13.2 ps at FF | `signoff` slack, `make scan-en-timing`, `route-18` |
+| SLVT share | at most 25% of cells | 9.20% on the final database (5,059 of 54,964 cells) | `make vt-share`, `route-18` |
 | Core utilization | 52% at the start | 52.27% at the floorplan, 58.0% routed with the tree and repair cells | `make check-floorplan`, `place-10`; `signoff` placement, `route-11` |
 | Cell area in each compare channel | at most 70% of its sites | 34.5% and 31.4% | `make check-floorplan`, `place-10` |
 | Global-route overflow | none | none, with M2 to M4 held back by 40%, 30% and 25% | `route-7` |
-| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | port-register skew 69.9 ps at SS (fails, 27 of 2,694 port registers over), 59.6 ps at TT and 55.5 ps at FF; clock-pin slew 76.3 ps at TT on one of 7,435 pins (fails, limit 60 ps); mean port-register arrival 390 ps at SS | `signoff` clocks, `route-17` |
-| Power at the typical corner | reported | 59.2 mW, 36.6 mW of it in the macros (estimates) | `signoff` power, `route-17` |
-| Slew and capacitance | Liberty's and the SDC's limits | 200 pins over the slew limit at SS, 87 at TT, 91 at FF; 1 over capacitance (46.4 fF against 46.08 fF) | `signoff` electrical, `route-17` |
-| Static IR drop | at most 3% per rail | 1.80% (12.6 mV) on each rail, fed at the bumps (SRAM power is the specification's estimate) | `signoff` ir, `route-17` |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `signoff` routing, `route-17` |
-| Router markers, DRC, LVS, antennas | none beyond a stock block's | 16 router markers after iteration 21: 12 SRAM pins on the joints of the flush SRAM columns, 4 in one spot of bank 0's channel (2 M3 spacing, 2 shorts); DRC passes; LVS 2 shorts (those markers), no open; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-17` |
-| Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk` (`route-7`); `make scan-shift` flushes all 9 chains, 7,435 flops, of the final database | `route-7`, `route-17` |
-| No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none on the final database | `make no-path`, `route-17` |
-| Control outputs known after reset, four-state | every one | all 13 known on the final netlist | `make xcheck`, `route-17` |
+| Port-register skew, clock insertion | within the sign-off limit (62.5 ps) | port-register skew 70.8 ps at SS (fails, 19 of 2,694 port registers over), 60.4 ps at TT and 55.5 ps at FF; clock-pin slew 74.2 ps at TT on one of 7,435 pins (fails, limit 60 ps); mean port-register arrival 400 ps at SS | `signoff` clocks, `route-18` |
+| Power at the typical corner | reported | 59.2 mW (estimate: the SRAM power is the specification's) | `signoff` power, `route-18` |
+| Slew and capacitance | Liberty's and the SDC's limits | 93 pins over the slew limit at SS, 24 at TT, 53 at FF; none over capacitance | `signoff` electrical, `route-18` |
+| Static IR drop | at most 3% per rail | 1.79% (12.5 mV) on the worst rail, fed at the bumps (an estimate: the SRAM power is the specification's) | `signoff` ir, `route-18` |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | `signoff` routing, `route-18` |
+| Router markers, DRC, LVS, antennas | none beyond a stock block's | 29 router markers after iteration 21: 12 SRAM pins on the joints of the flush SRAM columns, 13 in one spot of bank 0's channel, 3 at the north-east corner, 1 VDD short; DRC passes; LVS 5 shorts (the router's 5 short markers), no open; ASAP7 has no antenna rules | `signoff` routing, drc and lvs, `route-18` |
+| Scan chains | 8 on `clk`, 1 on `pclk` | 922 to 924 flops on each `clk` chain, 52 on `pclk` (`route-7`); `make scan-shift` flushes all 9 chains, 7,435 flops, of the final database | `route-7`, `route-18` |
+| No path from `rst_n` to an output, nor from `ret_rollback` to `alias_fault` | none | none on the final database | `make no-path`, `route-18` |
+| Control outputs known after reset, four-state | every one | all 13 known on the final netlist | `make xcheck`, `route-18` |
 
 ### ECO revision `mob_eco`
 
@@ -141,13 +150,13 @@ Closed:
   fails (`make model-bad`).
 - Placed setup timing at SS with ideal clocks, on the designed floorplan
   (`place-9`, unchanged in `place-10`).
-- `make signoff` to its end (`route-17`: a clean clone of 16ca786 to the
-  GDS, carried on at c217772 for the ECO stage onwards): GDS, the ECO stage,
-  the hand-off views (GDS, LEF, netlist, SDC for each mode, and SPEF and
-  Liberty for each corner, one OpenROAD run a corner), `signoff` in full and
-  the project's own checks. `route-11` (commit 0d4c1c7) ran the same from a
-  clean clone in one go (288 minutes).
-- On the final database of `route-17`: the lock comparison, logic
+- The flow to its end (`route-18`: a clean clone of 4cf1fdb to the base's
+  views, the ECO revision's stage and sign-off from later commits, as given
+  under Status): GDS, the ECO stage, the hand-off views (GDS, LEF, netlist,
+  SDC for each mode, and SPEF and Liberty for each corner, one OpenROAD run a
+  corner), `signoff` in full and the project's own checks. `route-11` (commit
+  0d4c1c7) ran `make signoff` from a clean clone in one go (288 minutes).
+- On the final database of `route-18`: the lock comparison, logic
   equivalence, the RTL match, gate-level simulation of the final netlist,
   size, crossings, structure, placement, macros, the supply grid, power,
   static IR drop at the bumps, corners, parasitics, the goals, the
@@ -163,21 +172,24 @@ Closed:
 
 Open:
 
-- Timing is not met. In `route-17` setup misses by 117.7 ps at SS (948
-  endpoints), worst from bank 0's set predecode across the SRAM columns to a
-  way SRAM's write data, and hold by 62.0 ps at FF (137 endpoints), worst in
-  the store buffer's release stage; 200 pins break the slew limit at SS and
-  one the capacitance limit. The port-register skew is 69.9 ps against
-  62.5 ps, and one clock pin has 76.3 ps of slew at TT against 60 ps.
-- Detailed routing runs to iteration 21 and took 3 h 28 min at 14 threads in
-  `route-17`; the bar of a clean route in about two hours at 12 threads is
-  not met. It left 16 markers. Twelve are read-data pins of way SRAMs on the
+- Timing is not met. In `route-18` setup misses by 183.3 ps at SS (752
+  endpoints), worst from bank 0's fill counters to a clock-gate enable, and
+  hold by 63.6 ps at FF (169 endpoints), worst in the store buffer's release
+  stage; 93 pins break the slew limit at SS. The port-register skew is
+  70.8 ps against 62.5 ps, and one clock pin has 74.2 ps of slew at TT
+  against 60 ps. The same flow gave −117.7 ps of setup in `route-17`; the
+  run-to-run difference at global route was not traced.
+- Detailed routing runs to iteration 21 and took 3 h 15 min at 14 threads in
+  `route-18`; the bar of a clean route in about two hours at 12 threads is
+  not met. It left 29 markers. Twelve are read-data pins of way SRAMs on the
   joints of the flush SRAM columns, which no routing can mend
   (`runs/markers-2.rst`); a gap of 2.16 um between the SRAMs of a column made
   global placement diverge (`place-11`), and one M4 track placed
   (`place-12`) but overflowed at global route (`route-12`), so the columns
-  stay flush. Four lie in one spot of bank 0's channel (x 78.1 um, y 51.7 to
-  54.0 um), two of them shorts that LVS reports; they were not traced.
+  stay flush. Thirteen lie in one spot of bank 0's channel (x 72.7 to
+  79.7 um, y 50.2 to 56.7 um), where `route-16` and `route-17` had theirs,
+  three at the north-east corner and one is a short to VDD; LVS reports the
+  five shorts among them. They were not traced.
 - The ECO stage on the routed database changes nothing (bounds 0): the
   cells of its hold and slew repair went into the fill strips, where their
   held detailed route left 169 markers (`runs/eco-7.rst`). The held route
@@ -207,9 +219,11 @@ Open:
   attempt, not three, so they stand as failures.
 - The `scan_en` transition into the SE pins of the 7,435 scan flops and 333
   clock gates is timed in shift from commit 0fc94d1, on the budget of each
-  register's clock. Before it both modes held `scan_en` constant, so no
-  sign-off run up to `route-17` timed it, and no routed database has been
-  timed with the new constraints yet.
+  register's clock; before it both modes held `scan_en` constant, and no
+  sign-off run up to `route-17` timed it. In `route-18` one SE pin misses
+  hold (`entry_valid[4]` of the store buffer, −13.2 ps at FF, its clock
+  100 ps after the mean). It stands with the other hold misses in
+  `signoff/pending`, since the routed database's ECO stage mends nothing.
 - Known weaknesses of the checks:
   - The workload run commits a region even when one of its loads replayed.
     The data is still checked.
