@@ -219,24 +219,24 @@ snoop masks, the ``CTRL`` bit and the captured write data bit) hang on
 existing clock leaves and join existing scan chains behind a flop of their
 clock gate, so each chain grows by the flops placed into it. Pins, macros,
 the power grid and the clock tree are those of ``mob``, and the ``frozen``
-check of ``signoff`` holds them to it. In run ``route-17`` the revision adds
-173 cells and moves none, and its views were written, but its first routed
-layout fails sign-off (shorts, the new snoop mask nets unbuffered, their flops'
-clock pins slow; see the README), so its views serve no integration yet.
+check of ``signoff`` holds them to it. In run ``route-18`` the revision adds
+196 cells and moves one, and its views were written, but its routed layout
+fails sign-off (shorts, and long routes on some new and rerouted nets; see the
+README), so its views serve no integration yet.
 
 Power
 -----
 
 At full rate the 16 way SRAMs take 2.0 mW each and the three data copies
 1.5 mW each, 36.5 mW in all (estimates). The sign-off power run of
-``route-17``, with the bench's workload activity at the typical corner, gives
-59.2 mW for the block, 36.6 mW of it in the macros. Both macro figures rest on
-the specification's estimates, since the SRAM views are typical-only.
+``route-18``, with the bench's workload activity at the typical corner, gives
+59.2 mW for the block. Both figures rest on the specification's estimates of
+the macros, since the SRAM views are typical-only.
 
 The static IR drop within the block must stay within 3% of the supply on each
 rail, with the mesh fed at the bump points on M9 listed in
-``signoff/mob_bumps.toml``. In ``route-17`` the worst rail drops 1.80%
-(12.6 mV) at that power, an estimate for the same reason. That is the block's share only, and the chip's own drop from
+``signoff/mob_bumps.toml``. In ``route-18`` the worst rail drops 1.79%
+(12.5 mV) at that power, an estimate for the same reason. That is the block's share only, and the chip's own drop from
 the bumps to the supply adds to it, so the chip budget must leave the block
 3% and count its own drop on top.
 
@@ -300,9 +300,10 @@ Not signed off
 Neither revision is signed off. The README's tables give each target against
 the last measured run, and ``signoff/pending`` lists every check of ``mob``
 that fails, with its best figure and cause, as they stood at the last
-completed sign-off run (``route-17``): setup at SS (-117.7 ps), hold (-62.0 ps
-at FF), slew and one capacitance pin, the router's markers at the SRAM column
-joints and in one spot of bank 0's channel, whose two shorts LVS reports, the
-port-register skew (69.9 ps against 62.5 ps) and one clock pin's slew at TT. ``mob_eco``'s first routed layout
-(``route-17``) fails sign-off on routing, DRC, LVS, timing, clocks and slew.
+completed sign-off run (``route-18``): setup at SS (−183.3 ps), hold (−63.6 ps
+at FF, one ``scan_en`` pin among the misses), slew, the router's markers at
+the SRAM column joints and in bank 0's channel, the five shorts that LVS
+reports, the port-register skew (70.8 ps against 62.5 ps) and one clock pin's
+slew at TT. ``mob_eco``'s routed layout (``route-18``) fails sign-off on
+routing, DRC, LVS, timing, clocks and slew.
 Integrate against these views only for floorplanning and early timing.

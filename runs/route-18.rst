@@ -135,3 +135,58 @@ changes nothing (``runs/eco-7.rst``). Before 691da9a both modes held
 was seen to fail on a bad input: with ``constraints/func.sdc`` and
 ``SIGNOFF_MODE`` set it stopped with FLW-0962 (no setup path from ``scan_en``
 is timed), on the tree-step database of this run.
+
+The ECO revision
+----------------
+
+``make eco-views`` built ``mob_eco`` on the base's final database with the
+stage of f019660: each new flop is placed at the chain neighbour whose clock
+leaf it joins, the nets at new cells' pins are buffered by ``repair_design``
+with every other net held, and the signal nets whose M1 or M2 shapes lie on a
+new or changed cell are rerouted with the touched nets. The stage's log:
+
+.. code-block:: text
+
+   ECO: 414 nets at new cells repaired alone, 23 cells added
+   ECO: 396 routed nets over 204 new or changed cells released
+   ECO: full global route took 1.7 min
+   ECO route: round 1 left 265 markers naming 218 nets, 28.6 min
+   ECO fold slack after: slow  setup  -627.8 ps  hold   206.9 ps  (1024 SRAM pins, 10 fault register inputs)
+   ECO after: slow  setup  -627.8 ps (total  -101605.2)  hold    -32.9 ps (total     -309.9)
+   ECO after: fast  setup  -370.0 ps (total    -1356.6)  hold    -64.1 ps (total    -1561.5)
+   ECO figures: cells added 196, removed 3, resized 8, moved 1; nets rerouted 854; markers 265;
+     18 flops restitched; detailed route 28.6 min, whole stage 36.5 min
+
+The held route reached 162 markers after iteration 16 and ended at 265 after
+iteration 21 (``route-17``: 306). ``signoff`` on ``mob_eco``:
+
+.. code-block:: text
+
+   PASS  equiv, rtl, frozen (eco_cells_changed 197 of at most 300), bench (11 of 11), coverage, mutants, gatesim, ir, power and 14 more
+   FAIL  lvs: 58 shorts; no open, and no database wire missing from the GDS
+   FAIL  drc: 2 of M6.S.2 at (73.67, 101.33) um, 1 of V5.S.1-2-3 at (163.16, 111.60) um
+   FAIL  routing: 295 rule markers, 150 of them shorts
+   FAIL  electrical: slew at SS on 388 pins, worst ld_record[52] of bank 1 (D pin) 1.735 ns; capacitance on 11 pins, worst eco_byte_cell_81/Y 68.6 fF
+   FAIL  slack: setup -627.8 ps at SS, way 4 of bank 1 rd_out[35] to fault_slot[1] of bank 1 (1,200 endpoints, 101.3 ns);
+         st_addr[4] to set_low[34] of bank 0 -428.8 ps at TT; hold -64.1 ps at FF (141 endpoints)
+   FAIL  clocks: port-register skew 68.4 ps at SS (5 registers); clock-pin slew 74.5 ps at TT on the base's release_stage_valid[1]
+   SIGNOFF FAIL mob_eco (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical
+
+Against ``route-17``: the new flops' clock pins no longer miss (856 ps of slew
+and -264 ps of pulse width there), the database keeps its patches (DRC from
+thousands of markers to 3, no wire missing from the GDS), the snoop masks are
+buffered (no capacitance miss on them), and setup at SS went from -1,864.5 to
+-627.8 ps. The worst paths now run through compare cells whose routed nets
+carry 61 to 74 fF (an SRAM's ``rd_out[35]`` at 73.7 fF, the AO221 behind it at
+61.4 fF with 807 ps of slew), and released base nets such as ``st_addr[4]``
+into ``set_low[34]`` of bank 0 came back with 1.7 ns of slew: in the dense
+channels the held route gave some rerouted nets long detours. Not traced: which
+nets the router detoured and why, and whether a larger release or a window
+around each new cell would route shorter. The project's own checks pass on the
+final database (``scan-shift``, ``vt-share``, ``xcheck``, ``no-path``), and
+``scan_en`` reaches 7,786 SE pins there (7,453 scan flops, 333 clock
+gates), meets setup into all of them (worst +5,252.5 ps at SS) and hold into
+all but ``entry_valid[4]`` of the store buffer (+4.4 ps at SS, -9.7 ps at
+FF). The shift views of both revisions were written again
+from 691da9a's constraints, since the clone's own stage had written them from
+4cf1fdb's.

@@ -118,24 +118,25 @@ floorplan (`make check-floorplan`).
 
 The ECO revision is `mob` with the byte-precise alias check behind `CTRL` bit
 0. It has the same locked limits; only what it changes or adds is listed
-here. Its first routed layout (`route-17`, on the base's final database) is
-far from sign-off: `signoff` ended SIGNOFF FAIL (23 passed; routing, drc,
-lvs, slack, clocks and electrical failed). Most of its routing and DRC
-markers come from a flow fault since mended: the stage wrote its database
-after `extract_parasitics`, which drops the wires' patches. The layout has
-not been built again with the mend.
+here. Its second routed layout (`route-18`, on the base's final database) is
+still far from sign-off: `signoff` ended SIGNOFF FAIL (23 passed; routing,
+drc, lvs, slack, clocks and electrical failed). Against the first
+(`route-17`), the new flops' clock pins meet their slew, the snoop masks are
+buffered, the database keeps its patches (DRC 3 markers against thousands)
+and setup went from −1,864.5 to −627.8 ps, but the held route left long
+detours on some rerouted nets in the dense channels.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Function of the patched RTL, coverage, mutants | the base's bench and bars, and the byte-check cases | seven runs pass, `bytecheck` included; 100% of lines, 99.5% of branches; mutants 30 of 30 and 20 of 20; `signoff` bench 11 of 11 on the final database | `make eco-function`, CI of each commit; `signoff` bench, `route-17` |
-| Cells added or moved by the patch (goal of its own) | at most 300 | 173 added, 3 removed, 0 moved, 0 resized | `signoff` frozen, `route-17` |
-| Patched netlist equal to the patched RTL | proved | `equiv` and `rtl` pass on the final database | `signoff` equiv and rtl, `route-17` |
-| Setup slack from the way SRAMs into the fold flops | at least 100 ps kept | −747.7 ps at SS on the routed patch (385.4 ps on the routed base; 399.4 ps on placement estimates in `eco-5`) | ECO stage, `route-17` |
-| Setup and hold | met at sign-off | setup −1,864.5 ps at SS (1,034 endpoints), worst from bank 1's new snoop mask flops into its fault slots; hold −186.5 ps at FF (156 endpoints); pulse width −264.2 ps on the new flops' clock pins | `signoff` slack, `route-17` |
-| Routing, DRC, LVS | as for `mob` | 306 markers after the held route; DRC and routing thousands of corner-spacing and V1 enclosure markers (no patch on any wire); LVS 75 shorts, 7 database wires missing from the GDS | `signoff` routing, drc and lvs, `route-17` |
-| Clocks | as for `mob` | port-register skew 69.7 ps at SS; clock-pin slew 856 ps at TT on 18 pins, the new flops | `signoff` clocks, `route-17` |
-| IR drop, power | as for `mob` | pass | `signoff` ir and power, `route-17` |
-| Scan shift, four-state reset, no-path, SLVT share | as for `mob` | 9 chains, 7,453 flops (the 18 new flops restitched); all 13 control outputs known; none of 2 pairs has a path; SLVT 8.6% | `make scan-shift`, `xcheck`, `no-path`, `vt-share`, `route-17` |
+| Function of the patched RTL, coverage, mutants | the base's bench and bars, and the byte-check cases | seven runs pass, `bytecheck` included; 100% of lines, 99.5% of branches; mutants 30 of 30 and 20 of 20; `signoff` bench 11 of 11 on the final database | `make eco-function`, CI of each commit; `signoff` bench, `route-18` |
+| Cells added or moved by the patch (goal of its own) | at most 300 | 197 (196 added, 1 moved; 3 removed, 8 resized), of them 23 buffers on the nets at new cells | `signoff` goals and frozen, `route-18` |
+| Patched netlist equal to the patched RTL | proved | `equiv` and `rtl` pass on the final database | `signoff` equiv and rtl, `route-18` |
+| Setup slack from the way SRAMs into the fold flops | at least 100 ps kept | −627.8 ps at SS on the routed patch (384.8 ps on the routed base; 399.8 ps on placement estimates of a stand-in base of this flow) | ECO stage, `route-18` |
+| Setup and hold | met at sign-off | setup −627.8 ps at SS (1,200 endpoints), worst from way 4 of bank 1 through the new compare cells into its fault slots, and −428.8 ps at TT from `st_addr[4]` on a rerouted net; hold −64.1 ps at FF (141 endpoints); `scan_en` into 7,786 SE pins meets setup, and hold into all but `entry_valid[4]` (−9.7 ps at FF) | `signoff` slack, `make scan-en-timing`, `route-18` |
+| Routing, DRC, LVS | as for `mob` | 265 markers after the held route, 295 rule markers at sign-off (150 shorts); DRC 3 markers (2 M6 spacing, 1 V5 spacing); LVS 58 shorts, no open, no database wire missing from the GDS | `signoff` routing, drc and lvs, `route-18` |
+| Clocks | as for `mob` | port-register skew 68.4 ps at SS (5 registers over); clock-pin slew 74.5 ps at TT on one pin, the base's `release_stage_valid[1]`; the 18 new flops' clock pins meet it | `signoff` clocks, `route-18` |
+| IR drop, power | as for `mob` | pass | `signoff` ir and power, `route-18` |
+| Scan shift, four-state reset, no-path, SLVT share | as for `mob` | 9 chains, 7,453 flops (the 18 new flops restitched); all 13 control outputs known; none of 2 pairs has a path; SLVT 9.19% (5,068 of 55,157 cells) | `make scan-shift`, `xcheck`, `no-path`, `vt-share`, `route-18` |
 
 ## Closed and open
 
@@ -199,24 +200,25 @@ Open:
   and the M8 and M9 mesh. The global router already takes them off M7's
   capacity, and M7 carries 1% of the markers (`runs/markers-1.rst`), so they
   were left as they are.
-- The ECO revision `mob_eco` has its function, its patch and a first routed
+- The ECO revision `mob_eco` has its function, its patch and a routed
   layout, which fails sign-off. Its RTL change (`CTRL` bit 0 as the
   byte-check enable, `eco/rtl.patch`) and its bench and reference-model patch
   (`eco/tb.patch`) apply to a copy by `make eco-src`, and `make eco-function`
   passes in CI. `scripts/eco_compares.py` gates each of the 24 way and queue
   entry hits with the byte term and `scripts/eco_cones.py` copies the cones
   of the 18 new flops; `flow/mob_eco.tcl` applies the patch to the routed
-  base, and its held detailed route (`flow/eco_route.tcl`) routes the 427
-  changed nets with every other net as it was. In `route-17` the patch added
-  173 cells and moved none, `equiv`, `rtl` and `frozen` pass, but the held
-  route left 306 markers and LVS 75 shorts, the database lost its patches
-  (mended since: it is now written before extraction), and the new snoop
-  mask flops each drive the byte term of every compare of their bank with no
-  buffer (77 fF), so setup misses by 1.86 ns and their clock pins have 856 ps
-  of slew. Next: buffer the mask nets in the patch, route their clock leaves
-  as the base's tree, and build the layout again (`runs/route-17.rst`).
-  `signoff/pending` has no rows for `mob_eco`: its misses have had one routed
-  attempt, not three, so they stand as failures.
+  base, places each new flop at its chain neighbour on its clock leaf,
+  buffers the nets at new cells with every other net held, and releases the
+  routed nets over new cells (`flow/eco_release.tcl`); its held detailed
+  route (`flow/eco_route.tcl`) routes the changed and released nets with
+  every other net as it was. In `route-18` the patch added 196 cells and
+  moved one, `equiv`, `rtl` and `frozen` pass, but the held route left 265
+  markers and LVS 58 shorts, and the new compare nets and some released nets
+  came back with long detours (61 to 74 fF, up to 1.7 ns of slew), so setup
+  misses by 627.8 ps (`runs/route-18.rst`). Next: find why the held route
+  detours those nets, and route a window around each new cell.
+  `signoff/pending` has no rows for `mob_eco`: its misses have had two
+  routed attempts, not three, so they stand as failures.
 - The `scan_en` transition into the SE pins of the 7,435 scan flops and 333
   clock gates is timed in shift from commit 0fc94d1, on the budget of each
   register's clock; before it both modes held `scan_en` constant, and no
