@@ -533,6 +533,16 @@ placement the placed standard cells without taps, with port and repair buffers.
      - 169 markers after one round, 473 during a second
      - 
      - 
+   * - ``eco-8``
+     - 691da9a, on ``route-18``'s final database
+     - the base's ECO stage with repair bounds of 300 and the release of nets over new cells (trial)
+     - 
+     - 
+     - 
+     - 
+     - 893 markers after one round of 55.9 min
+     - 
+     - 
 
 Runs on the working tree of commit 8d3bce8 (``synth-32`` to ``place-4``) carry
 the flow, constraint and RTL changes that their records describe. From
@@ -608,7 +618,8 @@ signed it off (SIGNOFF FAIL; its figures are the ``mob_eco`` rows of
 to the base's views, with the ECO revision's stage from f019660 and the
 sign-off of both revisions and the ``scan_en`` timing from 691da9a; its
 figures replace those of ``route-17`` in ``runs/signoff.csv`` and
-``signoff/pending`` (``runs/route-18.rst``). ``grt-8`` tries a later SRAM clock
+``signoff/pending`` (``runs/route-18.rst``). ``eco-8`` tries the base's ECO repair with
+the nets over its new cells released (``runs/eco-8.rst``). ``grt-8`` tries a later SRAM clock
 and a slew repair after the setup pass on its placement
 (``runs/grt-8.rst``).
 ``markers-1`` is no run of the flow: it maps the detailed-route markers of
