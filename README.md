@@ -68,6 +68,9 @@ untouched net held (`flow/eco_route.tcl`, which now routes only the changed
 nets) it left 169 markers, 62 of them M2 shorts, and 473 during a second
 round (`runs/eco-7.rst`). A database with shorts is worse than one with hold
 misses, so the bounds are 0 and the misses stand in the sign-off report.
+Releasing the routed nets over the new cells as well made it worse on
+`route-18`'s database: 893 markers after one round of 56 minutes, with 522
+cells and 842 nets (`runs/eco-8.rst`).
 
 Trials on `route-17`'s placement (`grt-8`) did not help: an SRAM clock fed
 beside the leaf buffers took setup at global route to −312.1 ps, and a slew
