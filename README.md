@@ -134,7 +134,7 @@ detours on some rerouted nets in the dense channels.
 | Function of the patched RTL, coverage, mutants | the base's bench and bars, and the byte-check cases | seven runs pass, `bytecheck` included; 100% of lines, 99.5% of branches; mutants 30 of 30 and 20 of 20; `signoff` bench 11 of 11 on the final database | `make eco-function`, CI of each commit; `signoff` bench, `route-18` |
 | Cells added or moved by the patch (goal of its own) | at most 300 | 197 (196 added, 1 moved; 3 removed, 8 resized), of them 23 buffers on the nets at new cells | `signoff` goals and frozen, `route-18` |
 | Patched netlist equal to the patched RTL | proved | `equiv` and `rtl` pass on the final database | `signoff` equiv and rtl, `route-18` |
-| Setup slack from the way SRAMs into the fold flops | at least 100 ps kept | −627.8 ps at SS on the routed patch (384.8 ps on the routed base; 399.8 ps on placement estimates of a stand-in base of this flow) | ECO stage, `route-18` |
+| Setup slack from the way SRAMs into the fold flops | at least 100 ps kept | −627.8 ps at SS on the routed patch (384.8 ps on the routed base) | ECO stage, `route-18` |
 | Setup and hold | met at sign-off | setup −627.8 ps at SS (1,200 endpoints), worst from way 4 of bank 1 through the new compare cells into its fault slots, and −428.8 ps at TT from `st_addr[4]` on a rerouted net; hold −64.1 ps at FF (141 endpoints); `scan_en` into 7,786 SE pins meets setup, and hold into all but `entry_valid[4]` (−9.7 ps at FF) | `signoff` slack, `make scan-en-timing`, `route-18` |
 | Routing, DRC, LVS | as for `mob` | 265 markers after the held route, 295 rule markers at sign-off (150 shorts); DRC 3 markers (2 M6 spacing, 1 V5 spacing); LVS 58 shorts, no open, no database wire missing from the GDS | `signoff` routing, drc and lvs, `route-18` |
 | Clocks | as for `mob` | port-register skew 68.4 ps at SS (5 registers over); clock-pin slew 74.5 ps at TT on one pin, the base's `release_stage_valid[1]`; the 18 new flops' clock pins meet it | `signoff` clocks, `route-18` |
